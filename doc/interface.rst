@@ -34,7 +34,8 @@ ring_rst_n     n/a        ring reset, active low, asynchronous input
 
 Each reset is synchronised in its own domain by two flip-flops, passes
 through a pipelined reset tree (one register in the top and one at each
-partition's pin) and then acts synchronously. Its assertion closes every
+partition's pin) and then acts synchronously. Each reset must be held
+asserted for at least five cycles of its own clock. Its assertion closes every
 port of its domain within five cycles of its own clock, and the ports stay
 closed for at least five cycles after its release. While a domain is in reset, every
 port of that domain presents valid and ready low, so no port accepts a

@@ -1153,6 +1153,7 @@ module corvus_sf_tb;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     wait_cycles(8);
+    repeat (6) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
