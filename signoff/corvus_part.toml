@@ -36,6 +36,23 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
 
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[0]", "req_data[1]", "req_data[2]", "req_data[3]", "req_data[4]", "req_data[5]"]
+reason = "byte offset within the 64-byte line; lookups and hazards work on whole lines"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]",
+          "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]"]
+reason = "reserved bits of the request word, ignored by the interface"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's clock gates and resets need only scan_en in test"
+
 # Port budgets, derived in the partition constraints document
 [[timing.port]]
 name      = "*"
