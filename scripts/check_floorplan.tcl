@@ -4,6 +4,7 @@
 
 set block_name $::env(BLOCK)
 set database   $::env(DB)
+source flow/kit/asap7.tcl
 source flow/$block_name/setup.tcl
 
 read_db $database

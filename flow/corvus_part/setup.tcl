@@ -87,4 +87,8 @@ set design_hold_margin_ps   10
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-set design_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour fills its own rows' gaps.
+set design_fill_cells {}
+foreach vt $design_vts {
+  lappend design_fill_cells [kit_cell FILLER $vt] [kit_cell FILLERxp5 $vt]
+}

@@ -16,6 +16,9 @@ proc flow_read_libraries {corners vts macros} {
     foreach macro $macros {
       read_liberty [kit_macro_lib $macro]
     }
+    foreach lib [flow_block_libs $corners] {
+      read_liberty $lib
+    }
     return
   }
   define_corners {*}$corners
@@ -26,7 +29,22 @@ proc flow_read_libraries {corners vts macros} {
     foreach macro $macros {
       read_liberty -corner $corner [kit_macro_lib $macro]
     }
+    foreach lib [flow_block_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
+}
+
+# Hardened blocks: design_block_views names each block's abstract and its
+# Liberty, one file a corner, with %s for the corner.
+proc flow_block_libs {corner} {
+  set libs {}
+  if {[info exists ::design_block_views]} {
+    dict for {name views} $::design_block_views {
+      lappend libs [format [dict get $views lib] $corner]
+    }
+  }
+  return $libs
 }
 
 proc flow_read_lefs {vts macros} {
@@ -36,6 +54,11 @@ proc flow_read_lefs {vts macros} {
   }
   foreach macro $macros {
     read_lef [kit_macro_lef $macro]
+  }
+  if {[info exists ::design_block_views]} {
+    dict for {name views} $::design_block_views {
+      read_lef [dict get $views lef]
+    }
   }
 }
 
@@ -160,7 +183,7 @@ proc flow_check_macros {orientations} {
 # Reports
 # ----------------------------------------------------------------------------
 # Placed cells leave out taps, fill and decap; utilization counts cells,
-# taps and macros over the core.
+# taps and macros over the core, without fill.
 proc flow_report_cells {file vts} {
   set block  [flow_block]
   set dbu    [flow_dbu]
@@ -169,9 +192,11 @@ proc flow_report_cells {file vts} {
   set scan   0
   set gates  0
   set taps   0
+  set fill   0
   set macros 0
   set cell_area  0.0
   set tap_area   0.0
+  set fill_area  0.0
   set macro_area 0.0
   set by_vt [dict create]
   foreach vt $vts {
@@ -186,9 +211,14 @@ proc flow_report_cells {file vts} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
-    if {[flow_is_physical $inst]} {
+    if {[string match TAPCELL* $name]} {
       incr taps
       set tap_area [expr {$tap_area + $area}]
+      continue
+    }
+    if {[flow_is_physical $inst]} {
+      incr fill
+      set fill_area [expr {$fill_area + $area}]
       continue
     }
     incr cells
@@ -217,13 +247,15 @@ proc flow_report_cells {file vts} {
   puts $handle [format "%-20s %10d" flops $flops]
   puts $handle [format "%-20s %10d" scan_flops $scan]
   puts $handle [format "%-20s %10d" clock_gates $gates]
-  puts $handle [format "%-20s %10d" taps_and_fill $taps]
+  puts $handle [format "%-20s %10d" taps $taps]
+  puts $handle [format "%-20s %10d" fill $fill]
   puts $handle [format "%-20s %10d" macros $macros]
   dict for {vt count} $by_vt {
     puts $handle [format "%-20s %10d %7.1f%%" $vt $count [expr {100.0 * $count / max($cells, 1)}]]
   }
   puts $handle [format "%-20s %10.1f" cell_area_um2 $cell_area]
   puts $handle [format "%-20s %10.1f" tap_area_um2 $tap_area]
+  puts $handle [format "%-20s %10.1f" fill_area_um2 $fill_area]
   puts $handle [format "%-20s %10.1f" macro_area_um2 $macro_area]
   puts $handle [format "%-20s %10.1f" core_area_um2 $core_area]
   puts $handle [format "%-20s %10s" die_um [format "%.3f x %.3f" \

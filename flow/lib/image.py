@@ -14,7 +14,7 @@ parser.add_argument("png_file")
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--size", type=int, default=1200)
 parser.add_argument("--routes", action="store_true",
-                    help="draw the wires of M2 to M6 as well")
+                    help="draw the wires of M3 to M6 as well")
 arguments = parser.parse_args()
 
 # KLayout takes relative LEF paths from the DEF's folder, and hands out a
@@ -38,8 +38,8 @@ top = source.top_cell()
 picture = db.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("picture")
+# M2 is left out: its supply rails would cover every row.
 wires = [
-    ("M2", "#40a040", "#40a040", 2),
     ("M3", "#c04040", "#c04040", 2),
     ("M4", "#4060c0", "#4060c0", 2),
 ]
