@@ -6,13 +6,14 @@ SHELL         := /bin/bash
 .SHELLFLAGS   := -eu -o pipefail -c
 SIGNOFF_CORES ?= 8
 
-.PHONY: help test ci ci-signoff ci-flow bench bench-part bench-top
+.PHONY: help test ci ci-signoff ci-flow bench bench-part bench-top signoff
 
 help:
 	@echo "make test        CI: bench and mutants at both levels, flow through placement, own checks"
 	@echo "make model       protocol models (rumur)"
 	@echo "make part-place  partition through placement; see flow/flow.mk for every stage"
 	@echo "make top-place   top through placement; see flow/top.mk"
+	@echo "make signoff     both levels to GDS and views, signoff at each, own checks"
 
 # ----------------------------------------------------------------------------
 # Bench at both levels
@@ -62,9 +63,39 @@ ci-flow:
 	  -j 4 --out build/signoff/ci_top_early || failed=1; \
 	exit $$failed
 
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# The partition is built to GDS and views and signed off first, since the
+# top is placed on its views and its levels check reads that run. Every
+# step runs, and a miss listed in signoff/pending counts as open.
+signoff:
+	@rm -f build/checks/summary
+	@status=0; \
+	$(CHECK) part_build $(MAKE) part-final part-views || status=1; \
+	$(CHECK) signoff_corvus_part signoff run signoff/corvus_part.toml \
+	  --out build/signoff/corvus_part -j $(SIGNOFF_CORES) || status=1; \
+	$(CHECK) top_build $(MAKE) top-final || status=1; \
+	$(CHECK) signoff_corvus_sf signoff run signoff/corvus_sf.toml \
+	  --out build/signoff/corvus_sf -j $(SIGNOFF_CORES) || status=1; \
+	$(CHECK) reset_x tests/reset_x/run.sh || status=1; \
+	$(CHECK) targets_part $(MAKE) check-targets-part || status=1; \
+	$(CHECK) targets_top $(MAKE) check-targets-top || status=1; \
+	$(CHECK) targets_bad $(MAKE) check-targets-bad || status=1; \
+	$(CHECK) flat_timing $(MAKE) check-flat-timing || status=1; \
+	$(CHECK) flat_timing_bad $(MAKE) check-flat-timing-bad || status=1; \
+	$(CHECK) scan_shift_part $(MAKE) check-scan-shift-part || status=1; \
+	$(CHECK) scan_shift_top $(MAKE) check-scan-shift-top || status=1; \
+	$(CHECK) scan_shift_bad $(MAKE) check-scan-shift-bad || status=1; \
+	scripts/summary.sh || status=1; \
+	exit $$status
+
 -include model/model.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include scripts/targets.mk
+-include scripts/flat_timing.mk
+-include tests/scan_shift/scan_shift.mk
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -1,9 +1,10 @@
 # ============================================================================
-# top.mk : corvus_sf flow targets, from synthesis to placement
+# top.mk : corvus_sf flow targets, from synthesis to sign-off
 # ============================================================================
 # Included after flow/flow.mk, whose kit copy, stamps and run wrapper it uses.
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-clean
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-final
+.PHONY: top-early top-signoff top-clean
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -20,7 +21,8 @@ TOP_STUB     := $(TOP)/corvus_part_stub.sv
 
 # Partition abstract from the partition's own flow
 PART_LEF     ?= $(PART)/corvus_part.lef
-PART_LIB     ?= $(PART)/corvus_part_SS.lib
+PART_LIB     ?= $(PART)/corvus_part_%s.lib
+PART_LIBS    := $(foreach corner,SS FF,$(subst %s,$(corner),$(PART_LIB)))
 
 TOP_ENV       = BLOCK=corvus_sf BUILD_DIR=$(TOP) KIT_DIR=$(FLOW_KIT) \
                 PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) \
@@ -29,7 +31,7 @@ TOP_ENV       = BLOCK=corvus_sf BUILD_DIR=$(TOP) KIT_DIR=$(FLOW_KIT) \
 TOP_COMMON   := flow/kit/asap7.tcl flow/corvus_sf/setup.tcl $(KIT_DONE)
 TOP_STAGES   := $(TOP_STAGE) flow/lib/common.tcl flow/lib/scan.tcl \
                 flow/corvus_sf/flow.sdc flow/corvus_sf/constraints.sdc \
-                /opt/signoff/sdc.tcl $(PART_LEF) $(PART_LIB)
+                /opt/signoff/sdc.tcl $(PART_LEF) $(PART_LIBS)
 
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -63,33 +65,86 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 # ----------------------------------------------------------------------------
 # OpenROAD stages
 # ----------------------------------------------------------------------------
-# Each starts from the database of the one before.
-$(TOP)/floorplan.inputs: $(TOP)/synth.v $(FLOW_FORCE)
-	@$(FLOW_STAMP) $@ $< flow/corvus_sf/floorplan.tcl $(TOP_STAGES) $(TOP_COMMON) \
-	  -- "$(OPENROAD_VERSION)"
+# Each starts from the database of the one before and runs again only when
+# the content of that database, of its scripts or of the partition's views
+# changes.
+TOP_INPUT_floorplan := synth.v
+TOP_INPUT_pdn       := floorplan.odb
+TOP_INPUT_place     := pdn.odb
+TOP_INPUT_scan      := place.odb
+TOP_INPUT_cts       := scan.odb
+TOP_INPUT_grt       := cts.odb
+TOP_INPUT_route     := grt.odb
+TOP_INPUT_final     := route.odb
+TOP_EXTRA_place     := flow/lib/image.py
+TOP_EXTRA_cts       := flow/corvus_sf/clock.tcl
+TOP_OR_STAGES       := floorplan pdn place scan cts grt route final
 
-$(TOP)/pdn.inputs: $(TOP)/floorplan.odb $(FLOW_FORCE)
-	@$(FLOW_STAMP) $@ $< flow/corvus_sf/pdn.tcl $(TOP_STAGES) $(TOP_COMMON) \
-	  -- "$(OPENROAD_VERSION)"
+$(foreach stage,$(TOP_OR_STAGES),$(eval \
+  $(TOP)/$(stage).inputs: $(TOP)/$(TOP_INPUT_$(stage)) $(FLOW_FORCE) ; \
+	@$(FLOW_STAMP) $$@ $$< flow/corvus_sf/$(stage).tcl $(TOP_EXTRA_$(stage)) $(TOP_STAGES) \
+	  $(TOP_COMMON) -- "$(OPENROAD_VERSION)"))
 
-$(TOP)/place.inputs: $(TOP)/pdn.odb $(FLOW_FORCE)
-	@$(FLOW_STAMP) $@ $< flow/corvus_sf/place.tcl flow/lib/image.py $(TOP_STAGES) \
-	  $(TOP_COMMON) -- "$(OPENROAD_VERSION)"
-
-$(TOP)/floorplan.odb $(TOP)/pdn.odb: $(TOP)/%.odb: $(TOP)/%.inputs
+$(TOP)/floorplan.odb $(TOP)/pdn.odb $(TOP)/scan.odb $(TOP)/cts.odb \
+$(TOP)/route.odb $(TOP)/final.odb: $(TOP)/%.odb: $(TOP)/%.inputs
 	$(FLOW_RUN) $(TOP)/logs/$*.log \
 	  env $(TOP_ENV) STAGE=$* openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_STAGE)
+	@cat $(TOP)/reports/$*_*.txt 2>/dev/null | grep -E '^(cells|utilization|wns|tns|hold|setup|insertion|skew|drc)' || true
+
+TOP_LEFS  = $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(FLOW_KIT)/lef/fakeram_256x64.lef $(FLOW_KIT)/lef/fakeram7_128x64.lef $(PART_LEF)
+TOP_IMAGE = $(FLOW_PYTHON) flow/lib/image.py $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 $(TOP)/place.odb: $(TOP)/place.inputs
 	$(FLOW_RUN) $(TOP)/logs/place.log \
 	  env $(TOP_ENV) STAGE=place openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_STAGE)
-	$(FLOW_RUN) $(TOP)/logs/image.log \
-	  $(FLOW_PYTHON) flow/lib/image.py $(TOP)/place.def $(TOP)/place.png \
-	  $(foreach lef,$(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \
-	    $(wildcard $(FLOW_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	    $(FLOW_KIT)/lef/fakeram_256x64.lef $(FLOW_KIT)/lef/fakeram7_128x64.lef \
-	    $(PART_LEF),--lef $(lef))
+	$(FLOW_RUN) $(TOP)/logs/image.log $(TOP_IMAGE) $(TOP)/place.def $(TOP)/place.png
 	@cat $(TOP)/reports/place_cells.txt $(TOP)/reports/place_timing.txt
+
+# Global route runs in an off-screen GUI session, which draws the
+# congestion map.
+$(TOP)/grt.odb: $(TOP)/grt.inputs
+	$(FLOW_RUN) $(TOP)/logs/grt.log \
+	  env $(TOP_ENV) STAGE=grt QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOP_THREADS) -no_splash -gui $(TOP_STAGE)
+	@cat $(TOP)/reports/grt_overflow.txt $(TOP)/reports/grt_timing.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off files
+# ----------------------------------------------------------------------------
+# The partitions' layout comes from their own GDS, merged by cell name.
+TOP_GDS = $(foreach vt,L R SL,$(FLOW_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_KIT)/KLayout/asap7.lyt --output $(TOP)/klayout.lyt \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+	$(FLOW_RUN) $(TOP)/logs/gds.log \
+	  env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=corvus_sf -rd in_def=$(TOP)/final.def \
+	  -rd in_files="$(TOP_GDS)" -rd seal_file= -rd out_file=$(TOP)/final.gds \
+	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
+$(TOP)/final.png: $(TOP)/final.odb flow/lib/image.py
+	$(FLOW_RUN) $(TOP)/logs/final_image.log $(TOP_IMAGE) --routes $(TOP)/final.def $(TOP)/final.png
+
+top-scan:  $(TOP)/scan.odb
+top-cts:   $(TOP)/cts.odb
+top-grt:   $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+top-early: $(TOP)/place.odb
+	signoff run signoff/corvus_sf.toml --early $(TOP)/place.odb --out build/signoff/corvus_sf.early
+
+# Every check of the top; the partition's whole run must stand first.
+top-signoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/synth.v
+	signoff run signoff/corvus_sf.toml --out build/signoff/corvus_sf -j $(FLOW_THREADS)
 
 top-clean:
 	rm -rf $(TOP)

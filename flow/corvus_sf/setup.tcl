@@ -37,9 +37,51 @@ set design_macro_halo   1.08
 # ----------------------------------------------------------------------------
 set design_signal_layers M2-M7
 set design_clock_layers  M4-M7
+set design_layer_adjustments {M2 0.50 M3 0.40 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set design_place_density 0.60
+
+# ----------------------------------------------------------------------------
+# Timing corners
+# ----------------------------------------------------------------------------
 set design_analysis_corners {SS}
+set design_clocked_corners  {SS FF}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 7 pass through the partitions; the top stitches its own two.
+set design_scan_enable  scan_en
+set design_scan_inputs  {scan_in[8] scan_in[9]}
+set design_scan_outputs {scan_out[8] scan_out[9]}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The top's share: 300 ps from the corner to a partition's clock pin, 60 ps
+# of skew among its own flops. The partitions' pins hang on a tree of their
+# own, started at the corner and delayed so that the partitions' flops are
+# clocked with the top's.
+set design_clock_port       clk
+set design_clock_buffers    {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set design_clock_root       BUFx12f_ASAP7_75t_SL
+set design_clock_gate_swap  {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
+set design_clock_gate_span  40
+set design_clock_wire_layer M5
+set design_insertion_ps     300
+set design_skew_ps          60
+set design_partition_window_ps 10
+set design_hold_margin_ps   5
+set design_hold_buffer_percent 20
+set design_hold_cells       [lmap vt {LVT RVT} {kit_cell HB*xp67 $vt}]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set design_fill_cells {}
+foreach vt $design_vts {
+  lappend design_fill_cells [kit_cell FILLER $vt] [kit_cell FILLERxp5 $vt]
+}

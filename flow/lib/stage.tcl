@@ -14,24 +14,27 @@ source flow/lib/clock.tcl
 source flow/$block/setup.tcl
 file mkdir $build_dir/reports
 
-# Each stage starts from the one before.
-set inputs [dict create \
-  floorplan synth.v \
-  pdn       floorplan.odb \
-  place     pdn.odb \
-  scan      place.odb \
-  cts       scan.odb \
-  grt       cts.odb \
-  route     grt.odb \
-  final     route.odb]
-if {![dict exists $inputs $stage]} {
+# Each stage starts from the database of the block's stage before it.
+set order {floorplan pdn place scan cts grt route eco final}
+set stages {}
+foreach name $order {
+  if {[file exists flow/$block/$name.tcl]} {
+    lappend stages $name
+  }
+}
+set position [lsearch -exact $stages $stage]
+if {$position < 0} {
   error "stage: unknown stage $stage"
 }
-set input $build_dir/[dict get $inputs $stage]
+if {$position == 0} {
+  set input $build_dir/synth.v
+} else {
+  set input $build_dir/[lindex $stages [expr {$position - 1}]].odb
+}
 
 # From the clock tree on, the stages are timed at every repair corner and
 # the SDC counts port budgets from the built tree.
-set clocked_stages {cts grt route final}
+set clocked_stages {cts grt route eco final}
 set corners $design_analysis_corners
 if {$stage in $clocked_stages && [info exists design_clocked_corners]} {
   set corners $design_clocked_corners
