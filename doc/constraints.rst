@@ -159,3 +159,33 @@ output has a minimum delay of 0 ps.
 The constraints carry no false path, multicycle path or clock group. The
 only exceptions are the case values of scan_en and test_mode, given in
 section 1 and commented in the SDC.
+
+5. Flat timing
+==============
+
+Sign-off times each level alone, and at the top a partition is only its
+Liberty view, so the paths and clock arrivals that cross both levels are
+timed flat by make check-flat-timing (scripts/flat_timing.tcl in OpenSTA).
+The check links the final netlists of both levels, reads the top's SPEF and
+then the partition's SPEF once for each of the four copies, and applies the
+top's SDC of each mode with the clock tree taken as built. The partition's
+own constraints are not read, because its port budgets do not apply once
+the levels are joined. Each corner and mode (SS and FF, func and shift) is
+timed in a session of its own.
+
+The check fails when setup or hold slack is negative, when clk reaches any
+flip-flop more than 595 ps after the clock port, or when the arrivals of
+clk or of ring_clk spread by more than 100 ps over their flip-flops.
+Arrivals are the late ones with the 5% derate, counted from the earliest
+load of the clock port. The SRAM clock pins and each level's share of the
+insertion and skew budgets are reported but not judged. A missing file, an
+instance without a Liberty cell, a net of any copy without parasitics or a
+report line that cannot be read also fails the check.
+
+The clock gates are read from a run-time copy of the kit's sequential
+Liberty without the condition on the open gate's fall arc. OpenSTA
+otherwise disables the rise arc of every gate whose test enable is held at
+1, which leaves the registers behind it unclocked in shift mode. make
+check-flat-timing-bad multiplies the capacitance of the clock root net in
+the SPEF of u_part2 by 1,000, and passes only if the check then fails on
+skew and insertion at a flip-flop of u_part2.

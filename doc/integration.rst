@@ -204,21 +204,36 @@ workload run.
 =======
 
 The block has full scan in both clock domains. The scan ports are listed
-in the Corvus-SF interface, section 2, and the chains below.
+in the Corvus-SF interface, section 2, and the chains below. The lengths
+are those of the stitched netlists of the flow (flow/corvus_part/scan.tcl
+and flow/corvus_sf/scan.tcl), which order each chain by location.
 
-======  ========  ===========================
-Chains  Clock     Through
-======  ========  ===========================
-0, 1    clk       u_part0
-2, 3    clk       u_part1
-4, 5    clk       u_part2
-6, 7    clk       u_part3
-8       clk       top core logic
-9       ring_clk  ring node
-======  ========  ===========================
+======  ========  ===============  ======================
+Chains  Clock     Through          Flops
+======  ========  ===============  ======================
+0, 1    clk       u_part0          2,699 and 2,700
+2, 3    clk       u_part1          2,699 and 2,700
+4, 5    clk       u_part2          2,699 and 2,700
+6, 7    clk       u_part3          2,699 and 2,700
+8       clk       top core logic   7,790
+9       ring_clk  ring node        208
+======  ========  ===============  ======================
 
 Chains 2\ *p* and 2\ *p*\ +1 run through u_part\ *p* on the partition's own
 scan_in and scan_out. In shift mode scan_en is high and both clocks run at
-100 MHz, and every port has a budget of 4.0 ns. While scan_en or test_mode
-is high, every clock gate is held open. The chain lengths are set by scan
-insertion and are not known yet.
+100 MHz, and every port has a budget of 4.0 ns. While scan_en is high,
+every clock gate is held open. test_mode is held high in test but no
+logic reads it. Every flop is a scan flop with
+only an inverted output, so a chain inverts once per flop: chains 0, 2, 4
+and 6 return their input inverted, the others unchanged.
+
+The chains are checked by a shift simulation of the final netlists (make
+check-scan-shift-part and make check-scan-shift-top). It finds each chain in
+the netlist itself, from a scan_in bit through buffers and the partitions'
+own chains to the scan_out bit of the same index, and fails on a break, a
+fork, a loop or a flop that is on no chain. It then holds scan_en and
+test_mode high, runs both clocks at 100 MHz and shifts a pseudo-random
+stream followed by a walking one through every chain at once. Each scan_out
+bit is compared with the bit shifted in as many cycles earlier as the chain
+has flops, inverted once per flop. The simulation has no cell delays, so it
+checks connection and shift function, not timing.
