@@ -35,8 +35,10 @@ Bench runs are named by their plusargs.
      - The top sends the next pointer value, which the partition registers
        at its pin on the same edge as the top's register. The shares are
        0.90 ns and 0.12 ns (Corvus-SF specification, section 7.1).
-     - +test=pointer. Next-pointer slack at SS per partition is not yet
-       measured: run top_place_01 used a stand-in partition view.
+     - +test=pointer. Run top_route_01, after the clock trees, on the
+       partition's views of run part_route_02: next-pointer setup slack at
+       SS into u_part0 to u_part3 of +241.5, +237.0, +314.4 and +290.3 ps,
+       with placement parasitics.
    * - 2
      - With a slice out of credits the sequencer went on issuing. The
        pointer passed lines that were never cleaned, and a change could
@@ -114,7 +116,8 @@ Bench runs are named by their plusargs.
        that partition's pins. Only allocation and arbitration sit at the
        crossing (specification, section 5.3).
      - Run top_place_01 placed each slice's pointer unit beside its
-       partition; the slack per partition waits for real partition views.
+       partition. In run top_route_01 the four next-pointer paths differ
+       by 77 ps, all with at least +237.0 ps of setup slack at SS.
    * - 11
      - About 340 wires from the west edge ran along the 12 um horizontal
        arm and needed 66 to 78% of its M4 and M6 tracks beside the arm's
@@ -124,8 +127,11 @@ Bench runs are named by their plusargs.
        the north end of the vertical arm, and the AXI4 read data along the
        horizontal arm. The die is about 295 x 266 um (specification,
        section 5.3).
-     - Run top_place_01: a scratch global route had no overflow, with M7
-       at 2.2%. The congestion map is not yet recorded.
+     - Not yet met. Run top_route_01, on the real partition views, left
+       179 overflowing gcells after 30 rerouting passes (160 on M4), most
+       at the corner of the horizontal arm and the spine channel beside
+       u_part2, and the passes detoured clock nets there by up to 0.8 ns.
+       Run top_place_01 had routed a stand-in without overflow.
    * - 12
      - NUM_TRACKERS was to be set at the first synthesis, but the cell
        targets count placed cells, and placement adds about 15,000 cells
@@ -135,8 +141,11 @@ Bench runs are named by their plusargs.
        NUM_TRACKERS is set from the synthesized count plus those additions
        and checked at the first placement (specification, section 10).
      - Run num_trackers set NUM_TRACKERS to 4 from the counts at 8 and 4.
-       Runs part_place_01 and top_place_01 placed 26,029 and 25,951 cells
-       against 25,000 and 14,000.
+       Runs part_route_02 and top_route_01 hold 28,894 cells in each
+       partition (routed) and 30,865 in the top (after the clock trees),
+       146,441 in all against the estimate of 114,000. The clock trees
+       with their balancing, the hold repair and the port and repair
+       buffers added 6,598 cells to the top's 24,267 from synthesis.
    * - 13
      - A change at the head of the command queue waits for an overlapping
        tracker whose release is queued behind it, so neither can move.

@@ -58,3 +58,25 @@ the stage that measures them.
      - about 2,000 to 8,000 (router, unfinished)
      - 28,894
      - 54.1%
+   * - part_route_02
+     - f4f9ba9
+     - corvus_part
+     - detailed route, GDS, views, whole sign-off (OPEN)
+     - -9.4
+     - -814.6
+     - -2.5 (FF)
+     - 0
+     - 0
+     - 28,894
+     - 54.1%
+   * - top_route_01
+     - f4f9ba9
+     - corvus_sf
+     - global route, stopped before repair
+     - +40.4 (after the tree)
+     - 0
+     - +4.0 (FF, after the tree)
+     - 179
+     -
+     - 30,865
+     - top's own logic

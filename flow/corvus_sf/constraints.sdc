@@ -54,8 +54,8 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Shift mode: scan_en selects the chains and test_mode opens every clock
-# gate for the whole test.
+# Shift mode: scan_en selects the chains and holds every clock gate open;
+# test_mode is high for the whole test but no logic reads it.
 if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]

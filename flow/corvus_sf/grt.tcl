@@ -12,8 +12,63 @@ dict for {layer adjustment} $design_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The port buffers of chains 4 to 7's scan outputs were placed on the
+# straight line from the west edge to the southern partitions' spine pins,
+# which crosses u_part2, where no layer runs east and west. They move to
+# the southwest corner, from which the south channel and the free end of
+# the vertical arm lead to the pins, away from the crowded crossing.
+set corner_x [expr {[[[flow_block] getCoreArea] xMin] + [flow_um 2.0]}]
+set corner_y [[[flow_block] getCoreArea] yMin]
+foreach port {scan_out[4] scan_out[5] scan_out[6] scan_out[7]} {
+  set driver [flow_driver [[[flow_block] findBTerm $port] getNet]]
+  [$driver getInst] setLocation $corner_x $corner_y
+}
+detailed_placement
+check_placement -verbose
+
+# The router lifts the tree's double-spaced rule from one crowded clock net
+# at a time, and starts its rerouting passes again after each; the rule is
+# taken off every net beforehand.
+set relaxed 0
+foreach net [[flow_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+utl::info FLW 85 "$relaxed clock nets routed at the default width and spacing"
+
+# The corner of the horizontal arm and the spine channel beside u_part2
+# keeps a few tens of overflowing gcells through every rerouting pass. The
+# route goes on to the detailed router with at most that many, which it
+# can clear, and the count is reported.
 pin_access
-flow_global_route $build_dir/reports/grt_congestion.rpt $build_dir/reports/grt_overflow.txt
+utl::teeStringBegin
+global_route -allow_congestion -congestion_iterations $design_congestion_passes -verbose \
+  -congestion_report_file $build_dir/reports/grt_congestion.rpt
+set messages [utl::teeStringEnd]
+set handle [open $build_dir/reports/grt_overflow.txt w]
+set overflow ""
+set table 0
+foreach line [split $messages "\n"] {
+  if {[string match "*Final congestion report*" $line]} {
+    set table 1
+  }
+  if {$table} {
+    puts $handle $line
+    if {[regexp {^Total\s+.*\s(\d+)\s*$} $line -> overflow]} {
+      set table 0
+    }
+  }
+}
+close $handle
+if {$overflow eq ""} {
+  utl::error FLW 82 "global route: no congestion table in the router's output"
+}
+if {$overflow > $design_overflow_limit} {
+  utl::error FLW 83 "global route: $overflow overflow, over $design_overflow_limit"
+}
+utl::warn FLW 84 "global route: $overflow overflow left to the detailed router"
 estimate_parasitics -global_routing
 flow_report_timing $build_dir/reports/grt_unrepaired_timing.txt
 

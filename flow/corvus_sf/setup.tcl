@@ -36,8 +36,10 @@ set design_macro_halo   1.08
 # Routing
 # ----------------------------------------------------------------------------
 set design_signal_layers M2-M7
-set design_clock_layers  M4-M7
-set design_layer_adjustments {M2 0.50 M3 0.40 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
+set design_clock_layers  M3-M7
+set design_layer_adjustments {M2 0.40 M3 0.30 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set design_overflow_limit    200
+set design_congestion_passes 30
 
 # ----------------------------------------------------------------------------
 # Placement

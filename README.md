@@ -10,43 +10,47 @@ hardened partitions (`corvus_part`) around a top (`corvus_sf`) with 25
 SRAMs. The specification is in `doc/spec.rst`, the ports, registers and
 ordering rules in `doc/interface.rst`.
 
-<img src="runs/top_place_01.png" width="320" alt="corvus_sf placed: four partitions on a cross-shaped spine">
+<img src="runs/part_route_02.png" width="320" alt="corvus_part routed: logic above five SRAMs on the south edge">
 
-The picture is the top's first placement (run top_place_01): the four
-partitions, placed R0, MY, MX and R180, and the spine with the top's five
-SRAMs in its vertical arm.
+The picture is the routed partition (run part_route_02): the logic over
+the core, the tag and data SRAMs along the south edge, and the M5 and M6
+power straps.
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels and the testbench
-are complete. The bench passes at both levels, coverage has passed at the
-top, and mutants passed at both levels in a CI run of the working tree.
-Both levels are placed. The partition has a clock tree and a global route
-without overflow, but its detailed route has not converged (run
-part_route_01), so no level has a final database or GDS yet and no
-`signoff` run has been made whole. The top has been placed only against a
-stand-in partition view. Open items are listed in `signoff/pending` and in
-the run records.
+are complete, and the bench, coverage, mutants and gate-level runs pass.
+The partition is routed to GDS with its abstract and three timing views,
+and its whole `signoff` run is OPEN: every check passes except setup at SS
+and hold at FF on a few spine-input pin registers (by 9.4 ps and 2.5 ps),
+which are listed in `signoff/pending`. The top has been placed on the
+partition's views and taken through scan, clock trees and repair; its
+global route still leaves 176 overflowing gcells at the corner of the
+horizontal arm and the spine channel, so it has no detailed route, GDS or
+whole `signoff` run yet, and the flat timing, top IR and top scan checks
+have nothing to read. The runs are recorded in `runs/`.
 
 ## Targets and results
 
 Each figure below names the run that made it. Slack is at SS (0.63 V,
-100 C) with 5% OCV and the specification's uncertainty.
+100 C) with 5% OCV and the specification's uncertainty; hold is at FF.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle, each partition | at least 1.0 | 1.0 | bench workload, signoff bench at d439543 |
-| Hit latency | at most 5 edges | 4 | bench workload, signoff bench at d439543 |
-| 2 MB world change | at most 8,256 cycles | 8,197 | bench workload, signoff bench at d439543 |
-| Placed cells | about 114,000 | not yet measured whole | runs/num_trackers.rst |
-| Partition setup slack, placed | WNS no worse than -60 ps | +6.5 ps (-193.4 ps before the reset fix) | runs/part_route_01.rst, runs/part_place_01.rst |
-| Partition setup and hold, global route | met | -1.2 ps setup at SS, -8.4 ps hold at FF | runs/part_route_01.rst |
-| Top setup slack, placed, ideal clock | met after the tree | -27.4 ps | runs/top_place_01.rst |
-| Partition utilization | 54% at the routed stage | 54.1% at global route | runs/part_route_01.rst |
-| Top channels | at most 12 um | 12.000 um widest | runs/top_place_01.rst |
-| SLVT share, each level | at most 28% | 9.0% partition at global route, 4.0% top placed | runs/part_route_01.rst, runs/top_place_01.rst |
-| Insertion delay, skew | at most 595 ps, within 100 ps | partition alone 189 to 273 ps, 84 ps skew with SRAM pins; top has no tree | runs/part_route_01.rst |
-| Static IR drop per rail | at most 3% | not run | |
+| Lookups per cycle, each partition | at least 1.0 | 1.0 | bench workload, part_route_02 sign-off |
+| Hit latency | at most 5 edges | 4 | bench workload, part_route_02 sign-off |
+| 2 MB world change | at most 8,256 cycles | 8,197 | bench workload, part_route_02 sign-off |
+| Placed cells | about 114,000 | 146,441: 28,894 per partition (routed), 30,865 top (after the clock trees) | part_route_02, top_route_01 |
+| Partition setup and hold, routed | met | -9.4 ps setup at SS (257 endpoints), -2.5 ps hold at FF (7 endpoints), all on spine-input pin registers | part_route_02 sign-off |
+| Top setup and hold | met | +40.4 ps setup at SS, +4.0 ps hold at FF after the clock trees, placement parasitics; not routed | top_route_01 |
+| Partition utilization | 54% at the routed stage | 54.1% | part_route_02, make check-targets-part |
+| Top channels | at most 12 um | 12.000 um widest | top_route_01, make check-targets-top |
+| SLVT share, each level | at most 28% | 9.0% partition (routed), 14.9% top (after the clock trees) | part_route_02, top_route_01 |
+| Insertion delay from the corner | at most 595 ps | top flops 456 to 525 ps, partition flops about 478 ps mean at SS, estimated from the partition's view; flat check not yet run on a routed top | top_route_01 |
+| Skew over every flop | at most 100 ps | top flops 68.7 ps at SS; partition alone 82 ps with its SRAM clock pins | top_route_01, part_route_02 |
+| Static IR drop per rail | at most 3% | partition 0.32% VDD, 0.35% VSS; top not run | part_route_02 sign-off |
+| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.82% and 99.75% | part_route_02 sign-off, bench runs |
+| Mutants | signoff's bars | partition 26 of 30 (control 19 of 20) | part_route_02 sign-off |
 
 ## Tools
 
@@ -70,11 +74,19 @@ withdrawn-macro check, `signoff --early` on the placed partition and the
 synthesized top. It ends with a count of passed and failed checks. CI runs
 the same through `.ci/run`.
 
-Other entry points are `make model` (protocol models), `make part-place`,
-`make top-place` and the stage targets in `flow/flow.mk` and `flow/top.mk`.
-Make `build/` a link to a folder outside the checkout to keep results
-between checkouts; every stage redoes only when the content of its inputs
-changes.
+`make signoff` builds both levels from the RTL to GDS and views, runs
+`signoff` whole at each level, and then the project's own checks: the
+four-state reset simulation, SLVT share, utilization, channel widths and
+the IR sum (`check-targets-*`), flat timing with insertion and skew through
+the hierarchy (`check-flat-timing`), and the scan shift simulation of every
+chain (`check-scan-shift-*`), each with its run on a spoiled input. A miss
+listed in `signoff/pending` counts as open. The partition's detailed route
+alone takes over two hours on 8 threads.
+
+Other entry points are `make model` (protocol models) and the stage
+targets in `flow/flow.mk` (`part-*`) and `flow/top.mk` (`top-*`). Make
+`build/` a link to a folder outside the checkout to keep results between
+checkouts; every stage redoes only when the content of its inputs changes.
 
 ## Layout of the repository
 
