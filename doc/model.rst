@@ -510,7 +510,7 @@ decision that they come from.
      - The verdict after the pass has the new world and tracker = 1.
      - change_cache_before_tracker
    * - 6
-     - Slices withhold credits, then return them in bursts, during a 2 MB change.
+     - Slices withhold credits, then return them in bursts, during a change.
      - Never more than 16 outstanding per slice. Each line issued once. Requests to lines past the last issued one get the old world.
      - change_issue_without_credit
    * - 7

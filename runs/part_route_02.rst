@@ -69,5 +69,38 @@ than sign-off's.
 The bench now holds the ring reset for six ring cycles at start, and the
 interface states that each reset is held for at least five cycles of its
 own clock. The partition's gate-level runs then passed, 22 of 22. The unread
-inputs are listed with their reasons. The spine-input paths are closed by a
-scripted ECO on the routed database, recorded in run part_eco_01.
+inputs are listed with their reasons.
+
+4. Second whole sign-off
+========================
+
+The same layout was signed off again with the bench fix and the listed
+inputs, with --record, which wrote its figures to runs/signoff.csv. Every
+check passed but slack, whose three failing items are those of section 2:
+setup/func/SS at -9.4 ps, and hold/func/FF and hold/shift/FF at -2.5 ps.
+With those items listed in signoff/pending, a third run gave SIGNOFF OPEN.
+Its main figures are given below.
+
+==========================  ===================
+Figure                      Value
+==========================  ===================
+Placed cells                28,894
+Utilization                 54.1%
+Clock latency, skew (SS)    204 ps, 34 ps
+IR drop                     0.35%
+Power (workload, TT)        31.6 mW
+Lines, branches covered     100%, 100%
+Mutants caught              26 of 30 (control 19 of 20)
+==========================  ===================
+
+5. Open
+=======
+
+The spine-input pin registers sit in a window of about 100 ps between the
+setup and hold budgets of their ports, and their clock arrives 20 ps before
+the mean at SS but 32 ps after it at FF, so the flow's repair could not
+meet both. A scripted ECO on the routed database (hold buffers and
+threshold swaps on those paths only) is the next step. A first attempt
+read -1.4 ps of setup at SS and +3.2 ps of hold at FF in the flow, was not
+judged by sign-off and is not part of the flow, and each pass took about
+two hours of detailed routing.
