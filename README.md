@@ -22,13 +22,14 @@ The design is **not signed off**. The RTL of both levels and the testbench
 are complete, and the bench, coverage, mutants and gate-level runs pass.
 The partition is routed to GDS with its abstract and three timing views,
 and its whole `signoff` run is OPEN: every check passes except setup at SS
-and hold at FF on a few spine-input pin registers (by 9.4 ps and 2.5 ps),
-which are listed in `signoff/pending`. The top has been placed on the
-partition's views and taken through scan, clock trees and repair; its
-global route still leaves 176 overflowing gcells at the corner of the
-horizontal arm and the spine channel, so it has no detailed route, GDS or
-whole `signoff` run yet, and the flat timing, top IR and top scan checks
-have nothing to read. The runs are recorded in `runs/`.
+(257 endpoints, worst -9.4 ps) and hold at FF (7 endpoints, worst -2.5 ps)
+on spine-input pin registers, which are listed in `signoff/pending`. The
+top has been placed on the partition's views and taken through scan, clock
+trees and repair. Its global route still leaves 179 overflowing gcells at
+the corner of the horizontal arm and the spine channel, and the router's
+rerouting passes stretch the clock branches there, so the top has no
+detailed route, GDS or whole `signoff` run yet, and the flat timing, top
+IR and top scan checks have nothing to read. The runs are recorded in `runs/`.
 
 ## Targets and results
 
