@@ -84,17 +84,30 @@ setup -2,622.7 ps at SS and hold -1,272.9 ps, on paths from the partitions
 into the miss buffers and within the L2. The capture clock of
 u_miss_buffer2's entries arrived at 895 ps after 30 passes with the tree's
 layers (M4 to M7), against 493 ps in a scratch global route of two passes
-on the same database, and later still with M3 allowed. The rerouting
-passes detour the clock nets that cross the crowded corner. The stage was
+on the same database, and later still with M3 allowed. The stage was
 stopped before repair.
+
+A scratch global route of 30 passes with the committed settings found the
+cause. The register tree's root net, from the repeater that the tree
+builder put on the wire from the southwest corner (wire7444) to the root
+buffer clkbuf_0_clk near the crossing, was detoured by the rerouting
+passes: 92.7 fF of load and 511 ps of wire delay, with a slew of 1,537 ps
+at the root buffer. Every top flop was late by that much. The same net in
+the two-pass route delayed the clock by 64 ps.
+
+::
+
+  wire7444/Y (BUFx12f_ASAP7_75t_SL)     cap 92.7   slew 29.7   delay  33.3   144.5
+  clkbuf_0_clk/A                                   slew 1537.0 delay 511.1   655.7
 
 4. Open
 =======
 
 The top has no detailed route, final database, GDS or whole sign-off run.
-The congestion at the corner of the horizontal arm and the spine channel
-must come down before the rerouting passes leave the clock nets alone:
-the AXI4 read data and the west-edge traffic share that corner with the
-spine. The top's register tree is 456 to 525 ps deep at SS, and its skew
+The register tree's root wire needs repeaters along a fixed path, as the
+partitions' trunk has, so that the rerouting passes cannot stretch it, and
+the congestion at the corner of the horizontal arm and the spine channel
+must come down: the AXI4 read data and the west-edge traffic share that
+corner with the spine. The top's register tree is 456 to 525 ps deep at SS, and its skew
 of 68.7 ps is over the top's share of 60 ps. The SRAM clock pins of the
 top are clocked 50 to 110 ps before its flops.
