@@ -100,6 +100,14 @@ the two-pass route delayed the clock by 64 ps.
   wire7444/Y (BUFx12f_ASAP7_75t_SL)     cap 92.7   slew 29.7   delay  33.3   144.5
   clkbuf_0_clk/A                                   slew 1537.0 delay 511.1   655.7
 
+A further attempt moved the root wire's two repeaters onto the trunk's
+path (south channel, then the spine channel). It left 200 overflowing
+gcells, and the timing on its parasitics was no better: setup -1,591.5 ps
+at SS within the L2 and hold -664.9 ps at FF on the completion and command
+ports, whose budgets count from a mean arrival that had moved late. Other
+clock nets through the corner were stretched instead, so the change was
+not kept.
+
 4. Open
 =======
 
