@@ -112,10 +112,10 @@ not kept.
 =======
 
 The top has no detailed route, final database, GDS or whole sign-off run.
-The register tree's root wire needs repeaters along a fixed path, as the
-partitions' trunk has, so that the rerouting passes cannot stretch it, and
-the congestion at the corner of the horizontal arm and the spine channel
-must come down: the AXI4 read data and the west-edge traffic share that
-corner with the spine. The top's register tree is 456 to 525 ps deep at SS, and its skew
+The clock nets need routes that the rerouting passes cannot stretch,
+either routed first and held or kept out of the crowded corner, and the
+congestion at the corner of the horizontal arm and the spine channel must
+come down: the AXI4 read data and the west-edge traffic share that corner
+with the spine. The top's register tree is 456 to 525 ps deep at SS, and its skew
 of 68.7 ps is over the top's share of 60 ps. The SRAM clock pins of the
 top are clocked 50 to 110 ps before its flops.
