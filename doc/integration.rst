@@ -191,10 +191,13 @@ the core clock.
 4.2 Power
 ---------
 
-VDD and VSS are carried on M8 and M9. The chip's grid feeds the M9 mesh at
-points on a 40 um grid for each rail, which stand for the bumps, and the
-IR analysis takes those points as ideal supplies. They lie where a rail's
-M8 and M9 straps cross, 56 for each rail, and sign-off reads them from
+VDD and VSS are carried on M8 and M9, with a 1.8 um strap of each rail
+every 8 um on both layers. The chip's grid feeds the M9 mesh at points on
+a 40 um grid for each rail, which stand for the bumps, and the IR analysis
+takes those points as ideal supplies. The VSS points start at the first
+VSS strap crossing at least 10 um inside the die, and the VDD points sit
+20 um east and north of them, each on a crossing of its own rail's M8 and
+M9 straps. There are 56 for each rail, and sign-off reads them from
 signoff/corvus_sf.sources.toml. The static IR drop of the
 block is at most 3% per rail from the feed points, shared between the
 levels (Corvus-SF specification, section 7.3). For that analysis each macro

@@ -78,6 +78,7 @@ TOP_INPUT_route     := grt.odb
 TOP_INPUT_final     := route.odb
 TOP_EXTRA_place     := flow/lib/image.py
 TOP_EXTRA_cts       := flow/corvus_sf/clock.tcl
+TOP_EXTRA_grt       := flow/corvus_sf/clock.tcl
 TOP_OR_STAGES       := floorplan pdn place scan cts grt route final
 
 $(foreach stage,$(TOP_OR_STAGES),$(eval \
@@ -130,8 +131,8 @@ $(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds
 $(TOP)/final.png: $(TOP)/final.odb flow/lib/image.py
 	$(FLOW_RUN) $(TOP)/logs/final_image.log $(TOP_IMAGE) --routes $(TOP)/final.def $(TOP)/final.png
 
-# Supply feed points for sign-off's IR check, one at each crossing of a
-# rail's M8 and M9 straps (40 um apart), from the power grid stage.
+# Supply feed points for sign-off's IR check, on a 40 um grid for each
+# rail at crossings of its M8 and M9 straps, from the power grid stage.
 signoff/corvus_sf.sources.toml: $(TOP)/pdn.odb scripts/power_sources.tcl
 	env POWER_DB=$(TOP)/pdn.odb POWER_OUT=$@ openroad -no_splash -exit scripts/power_sources.tcl
 

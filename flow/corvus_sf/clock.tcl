@@ -17,9 +17,9 @@ proc partition_insertion_ps {corner} {
 }
 
 # Mean late arrival at the top's own flops and at the partitions' flops at
-# one corner, in ps.
-proc flow_tree_means {scene corner} {
-  estimate_parasitics -placement
+# one corner, in ps, on placement or global-route parasitics.
+proc flow_tree_means {scene corner {parasitics placement}} {
+  estimate_parasitics -$parasitics
   worst_slack -max
   set times {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -42,8 +42,11 @@ proc flow_tree_means {scene corner} {
 }
 
 # The earlier tree gets one buffer at a time in front of its root until the
-# two means lie within window ps, for at most 12 buffers.
-proc balance_partition_tree {corner part_root window buffer} {
+# two means lie within window ps, for at most 12 buffers. On global-route
+# parasitics the resizer inserts each buffer, so that its parasitics stay
+# consistent, and the buffer is placed and routed incrementally before the
+# next timing.
+proc balance_partition_tree {corner part_root window buffer {parasitics placement}} {
   set block    [flow_block]
   set master   [[ord::get_db] findMaster $buffer]
   set port_net [[$block findBTerm $::design_clock_port] getNet]
@@ -60,16 +63,27 @@ proc balance_partition_tree {corner part_root window buffer} {
   }
 
   set added 0
+  set prefix [expr {$parasitics eq "placement" ? "clkdelay" : "clkdelay_routed"}]
   for {set round 0} {$round < 12} {incr round} {
-    lassign [flow_tree_means $corner $corner] top partitions
+    lassign [flow_tree_means $corner $corner $parasitics] top partitions
     utl::info FLW 53 [format "round %d: top flops %.1f ps, partition flops %.1f ps" \
       $round $top $partitions]
     if {abs($top - $partitions) <= $window} break
     set late_root [expr {$partitions < $top ? $part_root : $top_root}]
     set input [$late_root findITerm A]
     incr added
-    set delay [odb::dbInst_create $block $master clkdelay_$added]
-    set net   [odb::dbNet_create $block clknet_delay_$added]
+    if {$parasitics eq "global_routing"} {
+      set root_pin [get_pins "[$late_root getName]/A"]
+      set location [lmap value [$late_root getLocation] {expr {double($value) / [flow_dbu]}}]
+      insert_buffer -buffer_cell $buffer -load_pins $root_pin -location $location \
+        -buffer_name ${prefix}_$added -net_name clknet_${prefix}_$added
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental
+      continue
+    }
+    set delay [odb::dbInst_create $block $master ${prefix}_$added]
+    set net   [odb::dbNet_create $block clknet_${prefix}_$added]
     $net setSigType CLOCK
     [$delay findITerm A] connect [$input getNet]
     $input disconnect

@@ -114,11 +114,15 @@ set crossing_y [expr {$south_y + $part_height + $channel_y / 2}]
 set tags_y     [expr {round(($crossing_y - $l2_height / 2) / $grid) * $grid}]
 set l2_pitch   [expr {ceil($l2_height / $grid) * $grid}]
 set queue_top  [expr {floor(($die_y - $channel_y) / $grid) * $grid}]
+# The command-queue pair keeps one grid step apart: abutting, the upper
+# SRAM's read_data[0] pin lay within M4 spacing of the lower one's
+# obstruction (run top_route_02).
+set queue_pitch [expr {ceil($queue_height / $grid) * $grid + $grid}]
 set column [list \
   $l2_way0    [expr {$tags_y - $l2_pitch}] \
   $l2_tags    $tags_y \
   $l2_way1    [expr {$tags_y + $l2_pitch}] \
-  $queue_low  [expr {$queue_top - 2 * $queue_height}] \
+  $queue_low  [expr {$queue_top - $queue_height - $queue_pitch}] \
   $queue_high [expr {$queue_top - $queue_height}]]
 foreach {inst y} $column {
   place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation R0

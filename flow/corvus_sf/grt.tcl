@@ -2,12 +2,13 @@
 # grt.tcl : corvus_sf global route and repair on its parasitics
 # ============================================================================
 
+source flow/corvus_sf/clock.tcl
 flow_read_constraints flow/corvus_sf/flow.sdc
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
+set_routing_layers -signal $design_global_layers -clock $design_clock_layers
 dict for {layer adjustment} $design_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -38,11 +39,8 @@ foreach net [[flow_block] getNets] {
 }
 utl::info FLW 85 "$relaxed clock nets routed at the default width and spacing"
 
-# The global router sees no track over the partitions, so every wire runs
-# in the channels. With the clock nets on M5 to M7 and the layer
-# adjustments of setup.tcl the route has no overflow; up to
-# design_overflow_limit gcells are left to the detailed router, and the
-# count is reported.
+# Up to design_overflow_limit overflowing gcells are left to the detailed
+# router, and the count is reported.
 pin_access
 utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations $design_congestion_passes -verbose \
@@ -72,6 +70,22 @@ if {$overflow > $design_overflow_limit} {
 utl::warn FLW 84 "global route: $overflow overflow left to the detailed router"
 estimate_parasitics -global_routing
 flow_report_timing $build_dir/reports/grt_unrepaired_timing.txt
+report_top_clocks  $build_dir/reports/grt_routed_clocks.txt $design_clocked_corners
+
+# ----------------------------------------------------------------------------
+# Clock balance on global route parasitics
+# ----------------------------------------------------------------------------
+# The trees were levelled on placement parasitics, which take every clock
+# wire at M5's resistance. Routed, the partition trunk runs mostly on M7 and
+# reached the partitions about 60 ps early (run top_route_02), so the
+# partition tree is levelled again here. The top's branches are left as
+# built: levelled again on these parasitics, each round delayed branches
+# whose own late flops then set a later target, and the rounds did not
+# converge.
+balance_partition_tree [lindex $design_clocked_corners 0] [[flow_block] findInst clkbuf_partitions] \
+  $design_partition_window_ps [lindex $design_clock_buffers end] global_routing
+estimate_parasitics -global_routing
+report_top_clocks  $build_dir/reports/grt_balanced_clocks.txt $design_clocked_corners
 
 # ----------------------------------------------------------------------------
 # Repair on global route parasitics
@@ -95,6 +109,15 @@ global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_repaired_congestion.rpt
+estimate_parasitics -global_routing
+
+# Setup repair can gather a scan enable's loads on one buffer (run
+# top_route_02: 118 pins at 0.67 ns), so slew and load are repaired last.
+repair_design
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------

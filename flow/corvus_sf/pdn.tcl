@@ -19,6 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # channels, as in the partitions. M7 straps cross the whole die at the
 # pitch of the partitions' M6 supply pins, and the M8 and M9 mesh above
 # them carries the supply in from bump sites 40 um apart for each rail.
+# M8 and M9 are 0.4 ohm a square and at most 2 um wide, so each rail has a
+# 1.8 um strap every 8 um on both. With one 1.6 um strap every 40 um the
+# top dropped 3.1% on VDD and 3.3% on VSS (run top_route_02).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
@@ -26,8 +29,8 @@ add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -of
   -extend_to_boundary
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 18.4  -pitch 40.0 -offset 10.0
-add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 18.4  -pitch 40.0 -offset 10.0
+add_pdn_stripe  -grid core -layer M8 -width 1.800 -spacing 2.2   -pitch 8.0  -offset 1.9
+add_pdn_stripe  -grid core -layer M9 -width 1.800 -spacing 2.2   -pitch 8.0  -offset 1.9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

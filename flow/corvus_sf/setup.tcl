@@ -36,14 +36,18 @@ set design_macro_halo   1.08
 # Routing
 # ----------------------------------------------------------------------------
 # Clock nets stay on M5 to M7, above the crowded horizontal tracks of the
-# arm, and the horizontal layers keep back 30% of M2 and 10% of M4 and M6.
-# The global router uses no track over the partitions. With the clock nets
-# on M3 to M7 and 15% kept back on M4 and M6, its rerouting passes left
-# 211 overflowing gcells at the east end of the arm and stretched clock
-# nets round it by over 500 um (run top_route_02).
+# arm. The global router takes M7 over a partition as blocked while M7 is
+# its top layer, since the partition obstructs M6 below it. It therefore
+# routes up to M8 with no capacity there, so that vertical wires can cross
+# the partitions on M7 while M8 stays power only. With M7 as its top
+# layer, three register-tree nets ran round u_part0 by 160 to 210 um (run
+# top_route_02). Across the partitions, 30% of M2 and 10% of M4 and M6
+# held back left 336 overflowing gcells at the crossing, and 20%, 5% and
+# 5% left none.
 set design_signal_layers M2-M7
+set design_global_layers M2-M8
 set design_clock_layers  M5-M7
-set design_layer_adjustments {M2 0.30 M3 0.30 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
+set design_layer_adjustments {M2 0.20 M3 0.30 M4 0.05 M5 0.15 M6 0.05 M7 0.15 M8 1.00}
 set design_overflow_limit    20
 set design_congestion_passes 30
 
