@@ -130,12 +130,15 @@ Bench runs are named by their plusargs.
      - Met at global route. Run top_route_01, on the real partition
        views, left 179 overflowing gcells after 30 rerouting passes (160
        on M4), most at the east end of the horizontal arm, and the passes
-       detoured clock nets there by up to 0.8 ns. Run top_route_02 found
-       that the global router uses no track over the partitions, put the
-       clock nets on M5 to M7 and kept back 10% of M4 and M6 and 30% of
-       M2: no overflow, with M2 at 19.0%, M4 at 16.2% and M6 at 13.7% of
-       their resources used. Three register-tree nets still run round
-       u_part0 to the north channel, 160 to 210 um longer than their span.
+       detoured clock nets there by up to 0.8 ns. Run top_route_02 put
+       the clock nets on M5 to M7 and kept back 10% of M4 and M6 and 30%
+       of M2: no overflow, but the router used no track over the
+       partitions, and three register-tree nets ran round u_part0, 160 to
+       210 um longer than their span. Run top_route_03 routed globally up
+       to M8 at no capacity, which frees M7 over the partitions, and kept
+       back 20% of M2 and 5% of M4 and M6: no overflow, with M2 at 18.2%,
+       M4 at 14.5% and M6 at 11.7% used, and setup at -46.6 ps before
+       repair instead of -742.3 ps.
    * - 12
      - NUM_TRACKERS was to be set at the first synthesis, but the cell
        targets count placed cells, and placement adds about 15,000 cells

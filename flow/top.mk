@@ -3,7 +3,7 @@
 # ============================================================================
 # Included after flow/flow.mk, whose kit copy, stamps and run wrapper it uses.
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-eco top-final
 .PHONY: top-early top-signoff top-clean
 
 # ----------------------------------------------------------------------------
@@ -75,11 +75,13 @@ TOP_INPUT_scan      := place.odb
 TOP_INPUT_cts       := scan.odb
 TOP_INPUT_grt       := cts.odb
 TOP_INPUT_route     := grt.odb
-TOP_INPUT_final     := route.odb
+TOP_INPUT_eco       := route.odb
+TOP_INPUT_final     := eco.odb
 TOP_EXTRA_place     := flow/lib/image.py
 TOP_EXTRA_cts       := flow/corvus_sf/clock.tcl
 TOP_EXTRA_grt       := flow/corvus_sf/clock.tcl
-TOP_OR_STAGES       := floorplan pdn place scan cts grt route final
+TOP_EXTRA_eco       := flow/corvus_sf/clock.tcl
+TOP_OR_STAGES       := floorplan pdn place scan cts grt route eco final
 
 $(foreach stage,$(TOP_OR_STAGES),$(eval \
   $(TOP)/$(stage).inputs: $(TOP)/$(TOP_INPUT_$(stage)) $(FLOW_FORCE) ; \
@@ -87,7 +89,7 @@ $(foreach stage,$(TOP_OR_STAGES),$(eval \
 	  $(TOP_COMMON) -- "$(OPENROAD_VERSION)"))
 
 $(TOP)/floorplan.odb $(TOP)/pdn.odb $(TOP)/scan.odb $(TOP)/cts.odb \
-$(TOP)/route.odb $(TOP)/final.odb: $(TOP)/%.odb: $(TOP)/%.inputs
+$(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: $(TOP)/%.odb: $(TOP)/%.inputs
 	$(FLOW_RUN) $(TOP)/logs/$*.log \
 	  env $(TOP_ENV) STAGE=$* openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_STAGE)
 	@cat $(TOP)/reports/$*_*.txt 2>/dev/null | grep -E '^(cells|utilization|wns|tns|hold|setup|insertion|skew|drc)' || true
@@ -140,6 +142,7 @@ top-scan:  $(TOP)/scan.odb
 top-cts:   $(TOP)/cts.odb
 top-grt:   $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
+top-eco:   $(TOP)/eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 
 # ----------------------------------------------------------------------------

@@ -102,3 +102,14 @@ the stage that measures them.
      - 1
      - 31,709
      - 79.6% of the channels
+   * - top_route_03
+     - f4f9ba9
+     - corvus_sf
+     - detailed route, final, GDS, whole sign-off (FAIL)
+     - -21.3 (final stage, scan enable only)
+     - -317.4
+     - -10.7 (FF, final stage)
+     - 0
+     - 0
+     - 30,335
+     - 79.4% of the channels

@@ -1,0 +1,252 @@
+# ============================================================================
+# eco.tcl : corvus_sf setup and hold fix after the route
+# ============================================================================
+
+source flow/corvus_sf/clock.tcl
+
+# Extraction reorders every wire of the database and drops the router's
+# patches, so the routed wires are set aside while it runs on copies of
+# them, as in the partition's ECO stage.
+proc eco_read_parasitics {spef} {
+  set routed [dict create]
+  foreach net [[flow_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      [odb::dbWire_create $net] append $wire
+      dict set routed $net $wire
+    }
+  }
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+  dict for {net wire} $routed {
+    odb::dbWire_destroy [$net getWire]
+    $wire attach $net
+  }
+  [flow_block] destroyParasitics [[flow_block] getNets]
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+# The SDC is read after the parasitics, so that the port budgets count
+# from the register that sign-off would choose.
+eco_read_parasitics $build_dir/eco_routed.spef
+flow_read_constraints flow/corvus_sf/flow.sdc
+flow_report_timing $build_dir/reports/eco_routed_timing.txt
+report_top_clocks  $build_dir/reports/eco_routed_clocks.txt $design_clocked_corners
+
+set eco_setup_margin_ps 4
+set eco_hold_margin_ps  4
+set registers [all_registers -data_pins]
+set changes   [open $build_dir/reports/eco_changes.txt w]
+
+# ----------------------------------------------------------------------------
+# Partition tree on routed parasitics
+# ----------------------------------------------------------------------------
+# Routed, the partitions' clock pins see the clock 12 to 19 ps earlier than
+# on the global route's parasitics, so the partitions' flops run ahead of
+# the top's and their paths into the top miss hold. Delay buffers go in
+# front of the partition root until the two means lie within the window.
+# Their nets have no parasitics until routed, which adds well under 1 ps.
+set_routing_layers -signal $design_global_layers -clock $design_clock_layers
+dict for {layer adjustment} $design_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+proc eco_tree_means {corner} {
+  set times {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+    lappend times [dict get [flow_clock_arrival $pin max] $corner]
+  }
+  set top [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set insertion [partition_insertion_ps $corner]
+  set times {}
+  foreach inst [flow_macros] {
+    if {[[$inst getMaster] getName] ne "corvus_part"} continue
+    lappend times [expr {[dict get [flow_clock_arrival [get_pins "[$inst getName]/clk"] max] $corner] + $insertion}]
+  }
+  return [list $top [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+set corner    [lindex $design_clocked_corners 0]
+set part_root [[flow_block] findInst clkbuf_partitions]
+set delay_master [[ord::get_db] findMaster [lindex $design_clock_buffers end]]
+set delays 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [eco_tree_means $corner] top partitions
+  utl::info FLW 91 [format "partition tree round %d: top flops %.1f ps, partition flops %.1f ps" \
+    $round $top $partitions]
+  if {$top - $partitions <= $design_partition_window_ps} break
+  incr delays
+  set input [$part_root findITerm A]
+  set delay [odb::dbInst_create [flow_block] $delay_master eco_clkdelay_$delays]
+  set net   [odb::dbNet_create [flow_block] eco_clknet_delay_$delays]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$delay findITerm Y] connect $net
+  flow_connect_supplies $delay
+  $delay setLocation {*}[$part_root getLocation]
+  $delay setPlacementStatus PLACED
+  puts $changes "insert eco_clkdelay_$delays [$delay_master getName] [$part_root getName]/A"
+}
+report_top_clocks $build_dir/reports/eco_balanced_clocks.txt $design_clocked_corners
+
+# ----------------------------------------------------------------------------
+# Hold at FF
+# ----------------------------------------------------------------------------
+# An endpoint short of the hold margin gets a delay cell in front of its D
+# pin where its setup slack can take it (about 45 ps at SS), and an SLVT
+# buffer (about 12 ps at SS) where it cannot.
+set slow_cell [kit_cell HB1xp67 RVT]
+set fast_cell [kit_cell BUFx2 SLVT]
+set hold_pins {}
+foreach path [find_timing_paths -to $registers -path_delay min \
+                -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $eco_hold_margin_ps] {
+  lappend hold_pins [get_property $path endpoint]
+}
+set count 0
+foreach pin $hold_pins {
+  set setup [get_property $pin slack_max]
+  set cell  [expr {$setup > 60.0 ? $slow_cell : $fast_cell}]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+                -buffer_name eco_hold -net_name eco_hold_net]
+  puts $changes "insert [get_full_name $buffer] $cell [get_full_name $pin] setup [format %.1f $setup]"
+  incr count
+}
+utl::info FLW 90 "$count hold cells inserted"
+
+# ----------------------------------------------------------------------------
+# Slew on routed wires
+# ----------------------------------------------------------------------------
+# Drivers over the slew limit on the routed parasitics: a buffer takes the
+# next drive strength of its flavour, and any other driver gets an SLVT
+# buffer halfway along the wire to its far load.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set drivers [dict create]
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  if {[get_property $pin direction] ne "output"} {
+    set pin [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$pin eq ""} continue
+  }
+  dict set drivers [get_full_name $pin] 1
+}
+set stronger {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx10}
+set slew_cells {}
+foreach name [dict keys $drivers] {
+  set pin    [get_pins $name]
+  set inst   [[sta::sta_to_db_pin $pin] getInst]
+  set master [[$inst getMaster] getName]
+  regexp {^([A-Za-z0-9]+)_(ASAP7_75t_.*)$} $master -> base suffix
+  if {[dict exists $stronger $base]} {
+    set to [dict get $stronger $base]_$suffix
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    lappend slew_cells $inst
+    puts $changes "resize [$inst getName] $master $to"
+  } else {
+    set net   [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set far   [lindex $loads 0]
+    set from  [flow_inst_center $inst]
+    set best  0
+    foreach load $loads {
+      lassign [flow_inst_center [[sta::sta_to_db_pin $load] getInst]] x y
+      set d [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+      if {$d > $best} { set best $d; set far $load; set to_xy [list $x $y] }
+    }
+    set middle [list [expr {([lindex $from 0] + [lindex $to_xy 0]) / 2.0}] \
+                     [expr {([lindex $from 1] + [lindex $to_xy 1]) / 2.0}]]
+    set buffer [insert_buffer -buffer_cell [kit_cell BUFx4f SLVT] -load_pins $loads \
+                  -location $middle -buffer_name eco_slew -net_name eco_slew_net]
+    puts $changes "insert [get_full_name $buffer] [kit_cell BUFx4f SLVT] after $name"
+  }
+}
+utl::info FLW 92 "[dict size $drivers] drivers over the slew limit mended"
+
+set statuses [dict create]
+foreach inst [[flow_block] getInsts] {
+  if {![string match eco_* [$inst getName]] && $inst ni $slew_cells} {
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+global_connect
+
+foreach inst [concat [[flow_block] getInsts]] {
+  if {![string match eco_* [$inst getName]] && $inst ni $slew_cells} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
+detailed_route \
+  -output_drc $build_dir/reports/eco_drc.rpt \
+  -verbose 1
+flow_report_route_drc $build_dir/reports/eco_drc.rpt $build_dir/reports/eco_summary.txt
+check_antennas -report_file $build_dir/reports/eco_antennas.txt
+
+eco_read_parasitics $build_dir/eco.spef
+
+# ----------------------------------------------------------------------------
+# Setup at SS
+# ----------------------------------------------------------------------------
+# On a path short of the setup margin, the RVT cells and then the LVT ones
+# take the SLVT flavour, which shares their layout.
+foreach vt {RVT LVT} {
+  set from  _ASAP7_75t_[kit_cell_suffix $vt]
+  set to    _ASAP7_75t_[kit_cell_suffix SLVT]
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin_ps] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set cell   [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match *$from $master] && ![string match *DFF* $master] && ![string match SDF* $master]} {
+        dict set cells [get_full_name $cell] $master
+      }
+    }
+  }
+  dict for {name master} $cells {
+    set faster [string range $master 0 end-[string length $from]]$to
+    replace_cell [get_cells $name] $faster
+    puts $changes "swap $name $master $faster"
+  }
+}
+close $changes
+
+flow_check_constrained
+flow_report_cells  $build_dir/reports/eco_cells.txt $design_vts
+flow_report_clock  $build_dir/reports/eco_clock.txt $design_clock_port
+report_top_clocks  $build_dir/reports/eco_clocks.txt $design_clocked_corners
+flow_report_timing $build_dir/reports/eco_timing.txt
