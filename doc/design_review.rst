@@ -35,10 +35,10 @@ Bench runs are named by their plusargs.
      - The top sends the next pointer value, which the partition registers
        at its pin on the same edge as the top's register. The shares are
        0.90 ns and 0.12 ns (Corvus-SF specification, section 7.1).
-     - +test=pointer. Run top_route_01, after the clock trees, on the
-       partition's views of run part_route_02: next-pointer setup slack at
-       SS into u_part0 to u_part3 of +241.5, +237.0, +314.4 and +290.3 ps,
-       with placement parasitics.
+     - +test=pointer. Run top_route_03, routed and after its ECO, on the
+       partition's views of run part_eco_01: setup slack at SS into the
+       tracker_pointer pins of u_part0 to u_part3 of +241.3, +311.4,
+       +234.9 and +221.8 ps, on extracted parasitics.
    * - 2
      - With a slice out of credits the sequencer went on issuing. The
        pointer passed lines that were never cleaned, and a change could
@@ -148,11 +148,11 @@ Bench runs are named by their plusargs.
        NUM_TRACKERS is set from the synthesized count plus those additions
        and checked at the first placement (specification, section 10).
      - Run num_trackers set NUM_TRACKERS to 4 from the counts at 8 and 4.
-       Runs part_eco_01 and top_route_02 hold 28,925 cells in each
-       partition and 31,709 in the top, both routed, 147,409 in all
+       Runs part_eco_01 and top_route_03 hold 28,925 cells in each
+       partition and 30,438 in the top, both routed, 146,138 in all
        against the estimate of 114,000. The clock trees with their
        balancing, the hold repair and the port and repair buffers added
-       7,442 cells to the top's 24,267 from synthesis.
+       6,171 cells to the top's 24,267 from synthesis.
    * - 13
      - A change at the head of the command queue waits for an overlapping
        tracker whose release is queued behind it, so neither can move.

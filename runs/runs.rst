@@ -105,11 +105,11 @@ the stage that measures them.
    * - top_route_03
      - f4f9ba9
      - corvus_sf
-     - detailed route, final, GDS, whole sign-off (FAIL)
-     - -21.3 (final stage, scan enable only)
-     - -317.4
-     - -10.7 (FF, final stage)
+     - detailed route, ECO, final, GDS, whole sign-off (PASS)
+     - +35.9 (sign-off)
+     - 0
+     - +1.9 (FF, sign-off)
      - 0
      - 0
-     - 30,335
+     - 30,438
      - 79.4% of the channels
