@@ -5,6 +5,8 @@
 SHELL         := /bin/bash
 .SHELLFLAGS   := -eu -o pipefail -c
 SIGNOFF_CORES ?= 8
+# Extra flags of the whole sign-off runs, such as --record
+SIGNOFF_FLAGS ?=
 
 .PHONY: help test ci ci-signoff ci-flow bench bench-part bench-top signoff
 
@@ -74,10 +76,10 @@ signoff:
 	@status=0; \
 	$(CHECK) part_build $(MAKE) part-final part-views || status=1; \
 	$(CHECK) signoff_corvus_part signoff run signoff/corvus_part.toml \
-	  --out build/signoff/corvus_part -j $(SIGNOFF_CORES) || status=1; \
+	  --out build/signoff/corvus_part -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECK) top_build $(MAKE) top-final || status=1; \
 	$(CHECK) signoff_corvus_sf signoff run signoff/corvus_sf.toml \
-	  --out build/signoff/corvus_sf -j $(SIGNOFF_CORES) || status=1; \
+	  --out build/signoff/corvus_sf -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECK) reset_x tests/reset_x/run.sh || status=1; \
 	$(CHECK) targets_part $(MAKE) check-targets-part || status=1; \
 	$(CHECK) targets_top $(MAKE) check-targets-top || status=1; \

@@ -104,27 +104,74 @@ report_top_clocks $build_dir/reports/eco_balanced_clocks.txt $design_clocked_cor
 # ----------------------------------------------------------------------------
 # Hold at FF
 # ----------------------------------------------------------------------------
-# An endpoint short of the hold margin gets a delay cell in front of its D
-# pin where its setup slack can take it (about 45 ps at SS), and an SLVT
-# buffer (about 12 ps at SS) where it cannot.
-set slow_cell [kit_cell HB1xp67 RVT]
-set fast_cell [kit_cell BUFx2 SLVT]
-set hold_pins {}
+# Paths that start at an input port or leave a partition read better here
+# than in flat timing through the hierarchy: the partition's Liberty view
+# gives a clock-to-output a few ps later than its own netlist does, and the
+# port budgets count from the top's registers' mean arrival, where flat
+# timing counts from every register's, the partitions' earlier flops
+# included. After the first ECO of run top_route_03 these paths read
+# +1.9 ps at sign-off of the top and -12.4 ps in flat timing, so their
+# endpoints are held to a larger margin than the rest.
+set eco_boundary_hold_margin_ps 20
+set boundary_starts [all_inputs -no_clocks]
+set boundary_pins {}
+foreach inst [flow_macros] {
+  if {[[$inst getMaster] getName] ne "corvus_part"} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    lappend boundary_pins $pin
+  }
+}
+set hold_targets [dict create]
 foreach path [find_timing_paths -to $registers -path_delay min \
                 -group_path_count 100000 -endpoint_path_count 1 \
                 -slack_max $eco_hold_margin_ps] {
-  lappend hold_pins [get_property $path endpoint]
+  dict set hold_targets [get_full_name [get_property $path endpoint]] $eco_hold_margin_ps
 }
+foreach selection [list [list -from $boundary_starts] [list -through $boundary_pins]] {
+  foreach path [find_timing_paths {*}$selection -to $registers -path_delay min \
+                  -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $eco_boundary_hold_margin_ps] {
+    dict set hold_targets [get_full_name [get_property $path endpoint]] $eco_boundary_hold_margin_ps
+  }
+}
+
+# An endpoint short of its margin gets delay cells in front of its D pin,
+# one at a time while its setup slack can take them: a delay cell (about
+# 45 ps at SS) with over 60 ps of setup slack, an RVT buffer (about 15 ps)
+# with over 25 ps, and an SLVT buffer (about 12 ps) below that.
+set slow_cell   [kit_cell HB1xp67 RVT]
+set middle_cell [kit_cell BUFx2 RVT]
+set fast_cell   [kit_cell BUFx2 SLVT]
 set count 0
-foreach pin $hold_pins {
-  set setup [get_property $pin slack_max]
-  set cell  [expr {$setup > 60.0 ? $slow_cell : $fast_cell}]
-  set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
-                -buffer_name eco_hold -net_name eco_hold_net]
-  puts $changes "insert [get_full_name $buffer] $cell [get_full_name $pin] setup [format %.1f $setup]"
-  incr count
+set short 0
+dict for {name margin} $hold_targets {
+  set pin [get_pins $name]
+  for {set cells 0} {$cells < 4} {incr cells} {
+    set hold [get_property $pin slack_min]
+    if {$hold >= $margin} break
+    set setup [get_property $pin slack_max]
+    if {$setup > 60.0} {
+      set cell $slow_cell
+    } elseif {$setup > 25.0} {
+      set cell $middle_cell
+    } elseif {$setup > 12.0 + $eco_setup_margin_ps || $cells == 0} {
+      set cell $fast_cell
+    } else {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+                  -buffer_name eco_hold -net_name eco_hold_net]
+    puts $changes [format "insert %s %s %s hold %.1f setup %.1f margin %d" \
+                     [get_full_name $buffer] $cell $name $hold $setup $margin]
+    incr count
+  }
+  if {[get_property $pin slack_min] < $margin} {
+    incr short
+    puts $changes [format "short %s hold %.1f setup %.1f margin %d" \
+                     $name [get_property $pin slack_min] [get_property $pin slack_max] $margin]
+  }
 }
-utl::info FLW 90 "$count hold cells inserted"
+utl::info FLW 90 "$count hold cells inserted at [dict size $hold_targets] endpoints, $short still short of their margin"
 
 # ----------------------------------------------------------------------------
 # Slew on routed wires
