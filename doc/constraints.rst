@@ -189,3 +189,16 @@ otherwise disables the rise arc of every gate whose test enable is held at
 check-flat-timing-bad multiplies the capacitance of the clock root net in
 the SPEF of u_part2 by 1,000, and passes only if the check then fails on
 skew and insertion at a flip-flop of u_part2.
+
+The top's sign-off reads the paths that leave a partition later than flat
+timing does. The partition's timing view is one lumped clock load at the
+end of the top's wire (22.8 ps of wire into u_part2/clk at FF, with an
+81 ps slew), and its clock-to-output arcs count the partition's own clock
+wire again. The top's port budgets count from the mean clock arrival of
+the top's registers alone, where flat timing counts from every register,
+the partitions' earlier ones included. With hold closed to 4 ps on the
+views in run top_route_03, flat timing missed hold at FF by 12.4 ps on 384
+endpoints, from u_part2 into u_miss_buffer2 and from the AXI4 read-data
+inputs. The top's ECO stage therefore holds every endpoint reached from an
+input port or a partition output to 20 ps of hold slack on the views, and
+the rest to 4 ps.

@@ -104,14 +104,16 @@ report_top_clocks $build_dir/reports/eco_balanced_clocks.txt $design_clocked_cor
 # ----------------------------------------------------------------------------
 # Hold at FF
 # ----------------------------------------------------------------------------
-# Paths that start at an input port or leave a partition read better here
-# than in flat timing through the hierarchy: the partition's Liberty view
-# gives a clock-to-output a few ps later than its own netlist does, and the
-# port budgets count from the top's registers' mean arrival, where flat
-# timing counts from every register's, the partitions' earlier flops
-# included. After the first ECO of run top_route_03 these paths read
-# +1.9 ps at sign-off of the top and -12.4 ps in flat timing, so their
-# endpoints are held to a larger margin than the rest.
+# Paths that start at an input port or leave a partition read later here
+# than in flat timing through the hierarchy. The partition's view is one
+# lumped clock load at the end of the top's wire (22.8 ps of wire into
+# u_part2/clk at FF, with an 81 ps slew), and its arcs count the
+# partition's own clock wire again: a path out of u_part2 read +10.1 ps
+# here and -4.4 ps flat. The port budgets count from the mean arrival of
+# the top's registers alone, and flat timing from every register's, the
+# partitions' earlier ones included. After the first ECO of run
+# top_route_03 these paths read +1.9 ps at the top's sign-off and -12.4 ps
+# flat, so their endpoints are held to a larger margin than the rest.
 set eco_boundary_hold_margin_ps 20
 set boundary_starts [all_inputs -no_clocks]
 set boundary_pins {}
@@ -121,18 +123,24 @@ foreach inst [flow_macros] {
     lappend boundary_pins $pin
   }
 }
-set hold_targets [dict create]
-foreach path [find_timing_paths -to $registers -path_delay min \
-                -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $eco_hold_margin_ps] {
-  dict set hold_targets [get_full_name [get_property $path endpoint]] $eco_hold_margin_ps
-}
-foreach selection [list [list -from $boundary_starts] [list -through $boundary_pins]] {
-  foreach path [find_timing_paths {*}$selection -to $registers -path_delay min \
+# Hold cells on some loads of a partition's output take their load off
+# that output, whose view then gives the other loads an earlier arrival, so
+# the endpoints are collected again after each pass until none is short.
+proc eco_hold_targets {registers margin boundary_margin boundary_starts boundary_pins} {
+  set targets [dict create]
+  foreach path [find_timing_paths -to $registers -path_delay min \
                   -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $eco_boundary_hold_margin_ps] {
-    dict set hold_targets [get_full_name [get_property $path endpoint]] $eco_boundary_hold_margin_ps
+                  -slack_max $margin] {
+    dict set targets [get_full_name [get_property $path endpoint]] $margin
   }
+  foreach selection [list [list -from $boundary_starts] [list -through $boundary_pins]] {
+    foreach path [find_timing_paths {*}$selection -to $registers -path_delay min \
+                    -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $boundary_margin] {
+      dict set targets [get_full_name [get_property $path endpoint]] $boundary_margin
+    }
+  }
+  return $targets
 }
 
 # An endpoint short of its margin gets delay cells in front of its D pin,
@@ -143,35 +151,65 @@ set slow_cell   [kit_cell HB1xp67 RVT]
 set middle_cell [kit_cell BUFx2 RVT]
 set fast_cell   [kit_cell BUFx2 SLVT]
 set count 0
-set short 0
-dict for {name margin} $hold_targets {
-  set pin [get_pins $name]
-  for {set cells 0} {$cells < 4} {incr cells} {
+
+# A partition output short of the boundary margin first gets its delay
+# cells right after its pin, one for all of its loads, while their setup
+# slack allows. Its loads are mostly entry registers of a miss buffer, up
+# to 16 on one output, with hundreds of ps of setup slack.
+set output_cells 0
+foreach pin $boundary_pins {
+  for {set cells 0} {$cells < 3} {incr cells} {
     set hold [get_property $pin slack_min]
-    if {$hold >= $margin} break
+    if {$hold >= $eco_boundary_hold_margin_ps} break
     set setup [get_property $pin slack_max]
-    if {$setup > 60.0} {
-      set cell $slow_cell
-    } elseif {$setup > 25.0} {
-      set cell $middle_cell
-    } elseif {$setup > 12.0 + $eco_setup_margin_ps || $cells == 0} {
-      set cell $fast_cell
-    } else {
-      break
-    }
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+    if {$setup < 120.0} break
+    set buffer [insert_buffer -buffer_cell $slow_cell -net [get_nets -of_objects $pin] \
                   -buffer_name eco_hold -net_name eco_hold_net]
-    puts $changes [format "insert %s %s %s hold %.1f setup %.1f margin %d" \
-                     [get_full_name $buffer] $cell $name $hold $setup $margin]
-    incr count
-  }
-  if {[get_property $pin slack_min] < $margin} {
-    incr short
-    puts $changes [format "short %s hold %.1f setup %.1f margin %d" \
-                     $name [get_property $pin slack_min] [get_property $pin slack_max] $margin]
+    puts $changes [format "insert %s %s after %s hold %.1f setup %.1f margin %d" \
+                     [get_full_name $buffer] $slow_cell [get_full_name $pin] $hold $setup \
+                     $eco_boundary_hold_margin_ps]
+    incr output_cells
   }
 }
-utl::info FLW 90 "$count hold cells inserted at [dict size $hold_targets] endpoints, $short still short of their margin"
+incr count $output_cells
+utl::info FLW 94 "$output_cells hold cells inserted after partition outputs"
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  set hold_targets [eco_hold_targets $registers $eco_hold_margin_ps \
+                      $eco_boundary_hold_margin_ps $boundary_starts $boundary_pins]
+  set short 0
+  set added 0
+  dict for {name margin} $hold_targets {
+    set pin [get_pins $name]
+    for {set cells 0} {$cells < 4} {incr cells} {
+      set hold [get_property $pin slack_min]
+      if {$hold >= $margin} break
+      set setup [get_property $pin slack_max]
+      if {$setup > 60.0} {
+        set cell $slow_cell
+      } elseif {$setup > 25.0} {
+        set cell $middle_cell
+      } elseif {$setup > 12.0 + $eco_setup_margin_ps || $cells == 0} {
+        set cell $fast_cell
+      } else {
+        break
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+                    -buffer_name eco_hold -net_name eco_hold_net]
+      puts $changes [format "insert %s %s %s hold %.1f setup %.1f margin %d pass %d" \
+                       [get_full_name $buffer] $cell $name $hold $setup $margin $pass]
+      incr added
+    }
+    if {[get_property $pin slack_min] < $margin} {
+      incr short
+      puts $changes [format "short %s hold %.1f setup %.1f margin %d pass %d" \
+                       $name [get_property $pin slack_min] [get_property $pin slack_max] $margin $pass]
+    }
+  }
+  incr count $added
+  utl::info FLW 90 "hold pass $pass: $added cells inserted at [dict size $hold_targets] endpoints, $short still short of their margin"
+  if {$added == 0} break
+}
 
 # ----------------------------------------------------------------------------
 # Slew on routed wires
@@ -225,13 +263,20 @@ foreach name [dict keys $drivers] {
 }
 utl::info FLW 92 "[dict size $drivers] drivers over the slew limit mended"
 
+# The new cells keep one site clear on each side: abutting the routed
+# cells, they took the last access point of a neighbour's pin, and the
+# detailed route then stopped with DRT-1231.
 set statuses [dict create]
+set moving {}
 foreach inst [[flow_block] getInsts] {
   if {![string match eco_* [$inst getName]] && $inst ni $slew_cells} {
     dict set statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
+  } else {
+    lappend moving [$inst getName]
   }
 }
+set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 detailed_placement
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
@@ -253,10 +298,36 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# Should the route still stop on a pin without an access point, that pin's
+# net loses its wires too and the route runs again, up to three times. The
+# message names the pin only in the log.
 set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
-detailed_route \
-  -output_drc $build_dir/reports/eco_drc.rpt \
-  -verbose 1
+set stage_log $build_dir/logs/eco.log
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} break
+  set handle [open $stage_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+    error $message
+  }
+  set pin_name [lindex $pins end]
+  set split    [string last / $pin_name]
+  set inst     [[flow_block] findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "$message: no instance for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  utl::warn FLW 93 "detailed route stopped at $pin_name: net [$net getName] is routed again"
+  puts $changes "reroute [$net getName] after DRT-1231 at $pin_name"
+  set_routing_layers -signal $design_global_layers -clock $design_clock_layers
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
+}
 flow_report_route_drc $build_dir/reports/eco_drc.rpt $build_dir/reports/eco_summary.txt
 check_antennas -report_file $build_dir/reports/eco_antennas.txt
 
