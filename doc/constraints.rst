@@ -201,4 +201,7 @@ views in run top_route_03, flat timing missed hold at FF by 12.4 ps on 384
 endpoints, from u_part2 into u_miss_buffer2 and from the AXI4 read-data
 inputs. The top's ECO stage therefore holds every endpoint reached from an
 input port or a partition output to 20 ps of hold slack on the views, and
-the rest to 4 ps.
+the rest to 4 ps. A partition output short of that margin gets its delay
+cells right after its pin, one for all of its loads, and the final stage
+gives any such cell over the slew limit its SLVT flavour. In run
+make_signoff_01 flat hold at FF was then +1.5 ps.

@@ -35,10 +35,10 @@ Bench runs are named by their plusargs.
      - The top sends the next pointer value, which the partition registers
        at its pin on the same edge as the top's register. The shares are
        0.90 ns and 0.12 ns (Corvus-SF specification, section 7.1).
-     - +test=pointer. Run top_route_03, routed and after its ECO, on the
-       partition's views of run part_eco_01: setup slack at SS into the
-       tracker_pointer pins of u_part0 to u_part3 of +241.3, +311.4,
-       +234.9 and +221.8 ps, on extracted parasitics.
+     - +test=pointer. Run make_signoff_01, routed and after its ECO, on
+       the partition's SS view of run part_eco_01: setup slack at SS into
+       the tracker_pointer pins of u_part0 to u_part3 of +241.6, +311.7,
+       +235.1 and +222.0 ps (OpenSTA on the final netlist and SPEF).
    * - 2
      - With a slice out of credits the sequencer went on issuing. The
        pointer passed lines that were never cleaned, and a change could
@@ -148,11 +148,12 @@ Bench runs are named by their plusargs.
        NUM_TRACKERS is set from the synthesized count plus those additions
        and checked at the first placement (specification, section 10).
      - Run num_trackers set NUM_TRACKERS to 4 from the counts at 8 and 4.
-       Runs part_eco_01 and top_route_03 hold 28,925 cells in each
-       partition and 30,438 in the top, both routed, 146,138 in all
+       Runs part_eco_01 and make_signoff_01 hold 28,925 cells in each
+       partition and 30,626 in the top, both routed, 146,326 in all
        against the estimate of 114,000. The clock trees with their
-       balancing, the hold repair and the port and repair buffers added
-       6,171 cells to the top's 24,267 from synthesis.
+       balancing, the hold repair, the ECO's 289 hold cells and the port
+       and repair buffers added 6,359 cells to the top's 24,267 from
+       synthesis.
    * - 13
      - A change at the head of the command queue waits for an overlapping
        tracker whose release is queued behind it, so neither can move.

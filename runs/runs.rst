@@ -113,3 +113,14 @@ the stage that measures them.
      - 0
      - 30,438
      - 79.4% of the channels
+   * - make_signoff_01
+     - f4f9ba9
+     - corvus_sf
+     - ECO, final, GDS, make signoff, slew swap, whole sign-off (PASS)
+     - +34.8 (sign-off)
+     - 0
+     - +3.3 (FF, sign-off)
+     - 0
+     - 0
+     - 30,626
+     - 79.4% of the channels
