@@ -13,6 +13,12 @@
 # black box with the ports of rtl/part/corvus_part.sv.
 TOP          ?= build/corvus_sf
 TOP_THREADS  ?= 4
+# Results repeat exactly only at a fixed thread count, so each stage keeps
+# the count at which its recorded run was made: detailed route 14, the ECO
+# and final stages 7, the rest TOP_THREADS.
+TOP_THREADS_route ?= 14
+TOP_THREADS_eco   ?= 7
+TOP_THREADS_final ?= 7
 TOP_STAGE    ?= flow/lib/stage.tcl
 TOP_RTL      ?= $(shell $(FLOW_PYTHON) -c 'import json, fnmatch; \
   print(" ".join(f for f in json.load(open("design.json"))["files"] \
@@ -91,7 +97,8 @@ $(foreach stage,$(TOP_OR_STAGES),$(eval \
 $(TOP)/floorplan.odb $(TOP)/pdn.odb $(TOP)/scan.odb $(TOP)/cts.odb \
 $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: $(TOP)/%.odb: $(TOP)/%.inputs
 	$(FLOW_RUN) $(TOP)/logs/$*.log \
-	  env $(TOP_ENV) STAGE=$* openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_STAGE)
+	  env $(TOP_ENV) THREADS=$(or $(TOP_THREADS_$*),$(TOP_THREADS)) STAGE=$* \
+	  openroad -threads $(or $(TOP_THREADS_$*),$(TOP_THREADS)) -no_splash -exit $(TOP_STAGE)
 	@cat $(TOP)/reports/$*_*.txt 2>/dev/null | grep -E '^(cells|utilization|wns|tns|hold|setup|insertion|skew|drc)' || true
 
 TOP_LEFS  = $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \

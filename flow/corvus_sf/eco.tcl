@@ -58,6 +58,90 @@ dict for {layer adjustment} $design_layer_adjustments {
 }
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Late branches on routed parasitics
+# ----------------------------------------------------------------------------
+# The tree stage levels the top's branches on placement parasitics, with a
+# delay buffer in front of the head of each early one (balance_top_branches
+# in flow/corvus_sf/clock.tcl). Routed, ten such branches of run
+# make_signoff_01 came 42 to 57 ps after the mean of the top's flops at SS,
+# ahead of a gap of 17 ps to the next, and flat skew over all flops read
+# 100.7 ps against the limit of 100. A branch whose latest flop lies more
+# than half the top's skew share after that mean loses the delay buffer in
+# front of its head, if its earliest flop then stays within half the share
+# before the mean. The net above the head loses its wires and is routed
+# again; until then it keeps its routed wire capacitance as a load.
+proc eco_trim_late_branches {corner window changes} {
+  worst_slack -max
+  set heads [dict create]
+  set times {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+    set time [dict get [flow_clock_arrival $pin max] $corner]
+    lappend times $time
+    set head [[flow_driver [$iterm getNet]] getInst]
+    if {[dict exists $heads $head]} {
+      lassign [dict get $heads $head] first last
+      dict set heads $head [list [expr {min($first, $time)}] [expr {max($last, $time)}]]
+    } else {
+      dict set heads $head [list $time $time]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set scene [sta::cmd_scene]
+  set trimmed 0
+  dict for {head span} $heads {
+    lassign $span first last
+    if {$last <= $mean + $window} continue
+    set input [$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]]
+    set net   [$input getNet]
+    set delay [[flow_driver $net] getInst]
+    if {![string match clkbalance_* [$delay getName]] || [llength [$net getITerms]] != 2} {
+      utl::warn FLW 95 [format "late branch %s (%.1f ps after the mean) has no delay buffer to take out" \
+                          [$head getName] [expr {$last - $mean}]]
+      continue
+    }
+    set above [[$delay findITerm A] getNet]
+    set head_pin [get_pins [$head getName]/[[$input getMTerm] getName]]
+    set gain [expr {[dict get [flow_clock_arrival $head_pin max] $corner]
+                    - [dict get [flow_clock_arrival [get_pins [$delay getName]/A] max] $corner]}]
+    if {$first - $gain < $mean - $window} {
+      utl::warn FLW 96 [format "late branch %s kept: its earliest flop would lie %.1f ps before the mean" \
+                          [$head getName] [expr {$mean - $first + $gain}]]
+      continue
+    }
+    # Several heads can hang on one net: its capacitance is read once, while
+    # its routed parasitics still stand.
+    if {[$above getName] ni $::eco_trimmed_nets} {
+      set wire_cap [expr {[[get_nets [$above getName]] wire_capacitance $scene max] * 1e15}]
+      lappend ::eco_trimmed_nets [$above getName]
+    } else {
+      set wire_cap ""
+    }
+    set name [$delay getName]
+    [$delay findITerm A] disconnect
+    $input disconnect
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $input connect $above
+    if {[$above getWire] ne "NULL"} { odb::dbWire_destroy [$above getWire] }
+    if {$wire_cap ne ""} {
+      set_load $wire_cap [get_nets [$above getName]]
+    }
+    puts $changes [format "remove %s before %s latest %.1f earliest %.1f mean %.1f gain %.1f" \
+                     $name [$head getName] $last $first $mean $gain]
+    incr trimmed
+  }
+  utl::info FLW 97 [format "%d late branches trimmed (mean %.1f ps, window %.1f ps)" \
+                      $trimmed $mean $window]
+}
+set eco_trimmed_nets {}
+eco_trim_late_branches [lindex $design_clocked_corners 0] [expr {$design_skew_ps / 2.0}] $changes
+report_top_clocks $build_dir/reports/eco_trimmed_clocks.txt $design_clocked_corners
+
 proc eco_tree_means {corner} {
   set times {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -331,6 +415,10 @@ for {set attempt 0} {1} {incr attempt} {
 flow_report_route_drc $build_dir/reports/eco_drc.rpt $build_dir/reports/eco_summary.txt
 check_antennas -report_file $build_dir/reports/eco_antennas.txt
 
+# The trimmed branches' nets are routed now, and their stand-in loads go.
+foreach name $eco_trimmed_nets {
+  set_load 0 [get_nets $name]
+}
 eco_read_parasitics $build_dir/eco.spef
 
 # ----------------------------------------------------------------------------
