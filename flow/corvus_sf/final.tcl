@@ -44,6 +44,53 @@ close $handle
 utl::info FLW 95 "[dict size $swapped] delay cells over the slew limit took the SLVT flavour"
 
 # ----------------------------------------------------------------------------
+# Hold by flavour
+# ----------------------------------------------------------------------------
+# The ECO holds its endpoints on parasitics from before its own route, and
+# a net that it routes again can come out longer: in the run that first
+# took out the late branches' delay buffers, beat_data_reg[11] into
+# fill_data_reg[11] read -0.7 ps of hold at FF here, where the ECO had seen
+# over 4 ps. On an endpoint short of the margin, the data path's LVT and
+# SLVT cells, endpoint first, take the RVT flavour, which shares their
+# layout and wires, while the worst setup slack through the cell stays
+# above the setup margin. Registers keep their flavour.
+set final_hold_margin_ps  4.0
+set final_setup_margin_ps 20.0
+set rvt_suffix _ASAP7_75t_[kit_cell_suffix RVT]
+set hold_swaps [dict create]
+set hold_short {}
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                -slack_max $final_hold_margin_ps] {
+  set endpoint [get_property $path endpoint]
+  set points   [lreverse [get_property $path points]]
+  foreach point $points {
+    if {[get_property $endpoint slack_min] >= $final_hold_margin_ps} break
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} continue
+    if {![regexp {^(\S+)_ASAP7_75t_(L|SL)$} $master -> base]} continue
+    if {[get_property $pin slack_max] < $final_setup_margin_ps} continue
+    replace_cell $cell $base$rvt_suffix
+    dict set hold_swaps [get_full_name $cell] [list $master $base$rvt_suffix [get_full_name $endpoint]]
+  }
+  if {[get_property $endpoint slack_min] < $final_hold_margin_ps} {
+    lappend hold_short [format "%s %.1f" [get_full_name $endpoint] [get_property $endpoint slack_min]]
+  }
+}
+set handle [open $build_dir/reports/final_hold_swaps.txt w]
+dict for {name swap} $hold_swaps {
+  lassign $swap from to endpoint
+  puts $handle "swap $name $from $to for $endpoint"
+}
+foreach line $hold_short {
+  puts $handle "short $line"
+}
+close $handle
+utl::info FLW 98 "[dict size $hold_swaps] cells took the RVT flavour for hold, [llength $hold_short] endpoints still short"
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 filler_placement $design_fill_cells
