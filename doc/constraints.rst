@@ -205,3 +205,13 @@ the rest to 4 ps. A partition output short of that margin gets its delay
 cells right after its pin, one for all of its loads, and the final stage
 gives any such cell over the slew limit its SLVT flavour. In run
 make_signoff_01 flat hold at FF was then +1.5 ps.
+
+The tree stage levels the top's branches on placement parasitics. Routed,
+ten levelled branches came 42 to 57 ps after the mean of the top's flops
+at SS, and flat skew over every flop read 100.7 ps in run
+make_signoff_01. The ECO stage takes out the delay buffer in front of a
+branch that lies more than 30 ps (half the top's skew share) after the
+mean, while its earliest flop stays within 30 ps before it, and the final
+stage gives a data path still short of 4 ps of hold the RVT flavour of its
+LVT and SLVT cells. In run make_signoff_02 flat skew at SS was 84.3 ps,
+flat hold at FF +1.6 ps and the top's sign-off hold at FF +2.4 ps.

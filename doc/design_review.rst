@@ -148,11 +148,11 @@ Bench runs are named by their plusargs.
        NUM_TRACKERS is set from the synthesized count plus those additions
        and checked at the first placement (specification, section 10).
      - Run num_trackers set NUM_TRACKERS to 4 from the counts at 8 and 4.
-       Runs part_eco_01 and make_signoff_01 hold 28,925 cells in each
-       partition and 30,626 in the top, both routed, 146,326 in all
+       Runs part_eco_01 and make_signoff_02 hold 28,925 cells in each
+       partition and 30,612 in the top, both routed, 146,312 in all
        against the estimate of 114,000. The clock trees with their
-       balancing, the hold repair, the ECO's 289 hold cells and the port
-       and repair buffers added 6,359 cells to the top's 24,267 from
+       balancing, the hold repair, the ECO's 285 hold cells and the port
+       and repair buffers added 6,345 cells to the top's 24,267 from
        synthesis.
    * - 13
      - A change at the head of the command queue waits for an overlapping

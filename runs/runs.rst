@@ -124,3 +124,14 @@ the stage that measures them.
      - 0
      - 30,626
      - 79.4% of the channels
+   * - make_signoff_02
+     - f4f9ba9
+     - corvus_sf
+     - ECO with late-branch trim, final with hold swap, GDS, make signoff, whole sign-off (PASS), flat skew 84.3 ps
+     - +34.8 (sign-off)
+     - 0
+     - +2.4 (FF, sign-off)
+     - 0
+     - 0
+     - 30,612
+     - 79.4% of the channels

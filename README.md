@@ -18,34 +18,42 @@ power straps.
 
 ## Status
 
-Both levels are **SIGNOFF PASS** in their whole `signoff` runs, and one
-of the project's own checks, flat timing, misses the skew limit by 0.7 ps
-(see below). The RTL of both levels and the testbench are complete, and
-the bench, coverage, mutants and gate-level runs pass.
+Both levels are **SIGNOFF PASS** in their whole `signoff` runs, and every
+one of the project's own checks passes (run make_signoff_02); nothing is
+listed in `signoff/pending`. The RTL of both levels and the testbench are
+complete, and the bench, coverage, mutants and gate-level runs pass.
 The partition is routed to GDS with its abstract and three timing views,
 and its whole `signoff` run is **SIGNOFF PASS** (runs part_eco_01 and
-make_signoff_01), after a scripted ECO on the routed database that mended
+make_signoff_02), after a scripted ECO on the routed database that mended
 setup and hold on the spine-input pin registers.
 
 The top is routed to GDS on the partition's views (run top_route_03),
-with a scripted ECO on the routed database that levels the partition
-tree against the top's flops, holds the paths that leave a partition or
-an input port to 20 ps of hold on the views, and mends slew; the final
-stage gives the ECO's delay cells over the slew limit their SLVT flavour.
-Its whole `signoff` run, with `--record`, is **SIGNOFF PASS** (run
-make_signoff_01, section 6): setup +34.8 ps at SS, hold +3.3 ps at FF,
-port skew 18.6 ps, IR drop 1.74% and no DRC marker in the windows drawn.
+with a scripted ECO on the routed database that takes out the delay
+buffers of clock branches that came out late, levels the partition tree
+against the top's flops, holds the paths that leave a partition or an
+input port to 20 ps of hold on the views, and mends slew; the final stage
+gives the ECO's delay cells over the slew limit their SLVT flavour and a
+data path short of hold its RVT flavour. Its whole `signoff` run, with
+`--record`, is **SIGNOFF PASS** (run make_signoff_02): setup +34.8 ps at
+SS, hold +2.4 ps at FF, clock skew 58.1 ps, port skew 18.4 ps, IR drop
+1.74% and no DRC marker in the windows drawn.
 
-Flat timing through both levels (`make check-flat-timing`) passes hold
-and setup at both corners (hold +1.5 ps at FF), and its skew over all
-flops at SS is 100.7 ps against the limit of 100 ps; the miss stands in
-`signoff/pending`. `make signoff` ran at both levels in a checkout that
-kept the results folder of the earlier runs. Every stage matched the
-committed files, so none ran again. The top's whole run then failed on
-slew alone, and after the final stage's fix the top's whole run was
-repeated by itself. `make signoff` has not been run from a clean
-checkout, which would take over six hours on this machine. The runs are
-recorded in `runs/`.
+Flat timing through both levels (`make check-flat-timing`) passes setup
+and hold at both corners (hold +1.6 ps at FF) and its skew over every
+flop is 84.3 ps at SS (run make_signoff_02).
+
+`make signoff` ran at both levels in a checkout that kept the results
+folder of the earlier runs, so only the stages whose files had changed
+ran again (run make_signoff_02, section 4). A rebuild from a clean
+checkout is under way in a second checkout with an empty results folder:
+the partition's synthesis, placement, scan, clock tree, global route and
+detailed route have run. Its netlist, placement DEF, timing reports of
+each stage, detailed-route summary and DRC report, and the timing of the
+routed database that its ECO stage extracts, match those of the recorded
+partition byte for byte; the cell-count reports differ only in their
+lines' layout, which the reporting code changed after the recorded run. It takes over eight hours on this machine, longer
+than one working session, and is not finished; `make signoff` from a
+clean checkout is therefore still open. The runs are recorded in `runs/`.
 
 ### RTL freeze
 
@@ -65,18 +73,18 @@ Each figure below names the run that made it. Slack is at SS (0.63 V,
 | Lookups per cycle, each partition | at least 1.0 | 1.0 | bench workload, part_eco_01 sign-off |
 | Hit latency | at most 5 edges | 4 | bench workload, part_eco_01 sign-off |
 | 2 MB world change | at most 8,256 cycles | 8,197 | bench workload, part_eco_01 sign-off |
-| Placed cells | about 114,000 | 146,326: 28,925 per partition and 30,626 top, routed | part_eco_01, make_signoff_01 |
+| Placed cells | about 114,000 | 146,312: 28,925 per partition and 30,612 top, routed | part_eco_01, make_signoff_02 |
 | Partition setup and hold, routed | met | +1.7 ps setup at SS, +4.1 ps hold at FF | part_eco_01 sign-off |
-| Top setup and hold | met | +34.8 ps setup at SS, +3.3 ps hold at FF | make_signoff_01 sign-off |
+| Top setup and hold | met | +34.8 ps setup at SS, +2.4 ps hold at FF | make_signoff_02 sign-off |
 | Partition utilization | 54% at the routed stage | 54.2% | part_eco_01 sign-off |
-| Top channels | at most 12 um | 12.000 um widest | make_signoff_01, make check-targets-top |
-| SLVT share, each level | at most 28% | 10.4% partition, 13.2% top, routed | part_eco_01, make_signoff_01 |
-| Insertion delay from the corner | at most 595 ps | 504.2 ps at SS, at fill_data_reg[19] | make_signoff_01, make check-flat-timing |
-| Skew over every flop | at most 100 ps | **100.7 ps at SS (miss)** and 79.1 ps at FF through both levels | make_signoff_01, make check-flat-timing |
-| Setup and hold through both levels, flat | met | +34.8 ps setup at SS, +1.5 ps hold at FF | make_signoff_01, make check-flat-timing |
-| Static IR drop per rail | at most 3% | partition 0.32% VDD and 0.35% VSS, top 1.74% and 1.72%, 2.06% and 2.07% summed | part_eco_01 and make_signoff_01 sign-off |
-| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.82% and 99.75% | part_eco_01 and make_signoff_01 sign-off |
-| Mutants | signoff's bars | partition 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20), with the drops test; partition 26 of 30 before it | coverage and mutants runs at both levels on commit f4f9ba9's RTL; part_eco_01 and make_signoff_01 sign-off |
+| Top channels | at most 12 um | 12.000 um widest | make_signoff_02, make check-targets-top |
+| SLVT share, each level | at most 28% | 10.4% partition, 13.2% top, routed | part_eco_01, make_signoff_02 |
+| Insertion delay from the corner | at most 595 ps | 487.8 ps at SS, at fill_data_reg[19] | make_signoff_02, make check-flat-timing |
+| Skew over every flop | at most 100 ps | 84.3 ps at SS and 70.6 ps at FF through both levels | make_signoff_02, make check-flat-timing |
+| Setup and hold through both levels, flat | met | +34.8 ps setup at SS, +1.6 ps hold at FF | make_signoff_02, make check-flat-timing |
+| Static IR drop per rail | at most 3% | partition 0.32% VDD and 0.35% VSS, top 1.74% and 1.72%, 2.06% and 2.07% summed | part_eco_01 and make_signoff_02 sign-off |
+| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.82% and 99.75% | part_eco_01 and make_signoff_02 sign-off |
+| Mutants | signoff's bars | partition 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20), with the drops test; partition 26 of 30 before it | coverage and mutants runs at both levels on commit f4f9ba9's RTL; part_eco_01 and make_signoff_02 sign-off |
 
 ## Tools
 
@@ -108,6 +116,10 @@ the hierarchy (`check-flat-timing`), and the scan shift simulation of every
 chain (`check-scan-shift-*`), each with its run on a spoiled input. A miss
 listed in `signoff/pending` counts as open. The partition's detailed route
 alone takes over two hours on 8 threads.
+
+Each of the top's stages runs at a fixed thread count (`flow/top.mk`),
+since results repeat exactly only at a fixed count; the partition's run
+at `FLOW_THREADS` (8).
 
 Other entry points are `make model` (protocol models) and the stage
 targets in `flow/flow.mk` (`part-*`) and `flow/top.mk` (`top-*`). Make
