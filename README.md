@@ -46,11 +46,12 @@ flop is 84.3 ps at SS (run make_signoff_02).
 folder of the earlier runs, so only the stages whose files had changed
 ran again (run make_signoff_02, section 4). A rebuild from a clean
 checkout is under way in a second checkout with an empty results folder:
-the partition's synthesis, placement, scan, clock tree, global route and
-detailed route have run. Its netlist, placement DEF, timing reports of
-each stage, detailed-route summary and DRC report, and the timing of the
-routed database that its ECO stage extracts, match those of the recorded
-partition byte for byte; the cell-count reports differ only in their
+the partition has been built to GDS and views, and its whole `signoff`
+run is SIGNOFF PASS; the top has run through global route. The
+partition's final netlist, DEF, LEF abstract, three timing views, the
+timing reports of each stage and its ECO's changes match those of the
+recorded partition byte for byte, and its SPEF differs only in the date
+line; the cell-count reports differ only in their
 lines' layout, which the reporting code changed after the recorded run. It takes over eight hours on this machine, longer
 than one working session, and is not finished; `make signoff` from a
 clean checkout is therefore still open. The runs are recorded in `runs/`.
