@@ -32,3 +32,5 @@ order.
    * - Corvus-SF integration notes
      - Hand-off views, reset and configuration, partner guarantees, clock,
        power and scan hookup
+   * - Corvus-SF surviving mutants
+     - Mutants that the bench does not catch at either level, and why

@@ -1421,6 +1421,71 @@ module corvus_sf_tb;
     request_lines(single, 4'b0001, 0, READS_AGAIN, "line of set 158 after a fill of set 14");
     request_lines(way_b, 4'b0001, 0, READS_AGAIN, "second way after a table base change");
     request_lines(way_a_rest, 4'b0001, 0, READS_AGAIN, "first way after a table base change");
+
+    drop_install_race();
+  endtask
+
+  // A miss that chose its way before a retirement dropped its set, and is
+  // filled after the drop, validates only the way that it fills. Line A of
+  // one L1 set stands alone in way 0 of partition 0; a change over one
+  // granule of A runs, and a miss of another line B of the set is sent one
+  // cycle later after the release in each round, from 16 cycles before the
+  // retirement's drop to 6 after it (the release-to-done span is measured
+  // in a first round). A must then miss and read the new world.
+  task automatic drop_install_race();
+    logic [33:0] line_a;
+    logic [33:0] single [$];
+    logic [39:0] granule;
+    logic [15:0] tag;
+    int          tracker;
+    int          id;
+    longint      released;
+    longint      span;
+    memory_latency_min = 4;
+    memory_latency_max = 4;
+    memory_reorder     = 1'b0;
+    readiness(READY_HIGH, 100);
+    line_a  = L1_LINES + 34'h47 + 34'(256 * 16);
+    granule = {line_a, 6'd9};
+    span    = 0;
+    for (int round = -1; round <= 22; round++) begin
+      // The set is dropped and A alone fills way 0
+      world_change(granule, granule, other_world(table_world(base_now(), granule)), 0, 0);
+      single.delete();
+      single.push_back(line_a);
+      request_lines(single, 4'b0001, 0, READS_AGAIN, "line of a set that a retirement dropped");
+
+      // The change, with B sent at this round's cycle after the release;
+      // round -1 measures the cycles from the release to the completion
+      software_active++;
+      tag = take_tag();
+      send_change(tag, granule, granule, table_world(base_now(), granule),
+                  other_world(table_world(base_now(), granule)));
+      wait_allocated(tag, tracker);
+      if (tracker < 0) begin
+        software_active--;
+        fail("the change of the drop race was not allocated");
+        return;
+      end
+      id = find_change(tag);
+      wait_cycles(2);
+      table_write_range(base_now(), granule, granule, changes[id].new_world);
+      released = cycle;
+      release_fifo.push_back(release_word(tag, tracker));
+      if (round >= 0) begin
+        wait_cycles(int'(span) - 20 + round);
+        pa_list[0].push_back({line_a + 34'(256 * (17 + round)), 10'(round), 2'd0, 6'd0});
+      end
+      wait_done(tag);
+      software_active--;
+      if (round < 0) begin
+        span = changes[id].done_cycle - released;
+        $display("note: release to done %0d cycles (%0d, %0d)", span, released, changes[id].done_cycle);
+      end
+      settle(20000);
+      request_lines(single, 4'b0001, 0, READS_AGAIN,
+                    $sformatf("line of a set dropped while a miss of the set sent %0d cycles after the release waited", span - 20 + round));
+    end
   endtask
 
   // Sustained traffic: the figures of the specification and the activity
@@ -1936,6 +2001,7 @@ module corvus_sf_tb;
   task automatic test_hazard();
     logic [51:0] line_address;
     int          reads;
+    int          held_before_reset [4];
     memory_hold_all = 1'b1;
     set_window(0, REGION_A, REGION_A + 40'h3FFF_FFFF);
     readiness(READY_HIGH, 100);
@@ -1950,6 +2016,23 @@ module corvus_sf_tb;
       end
       if (inflight_most[p] < HAZARD_DEPTH) begin
         $display("note: req%0d held %0d requests with fills stalled", p, inflight_most[p]);
+      end
+      held_before_reset[p] = inflight_most[p];
+    end
+
+    // A core reset with every hazard queue full and the fills still held
+    // empties the queues (interface, section 1.1): each partition takes as
+    // many misses again as before it, with no fill returned in between.
+    core_reset(10);
+    for (int p = 0; p < 4; p++) begin
+      inflight_most[p] = 0;
+    end
+    wait_configured();
+    wait_cycles(600);
+    for (int p = 0; p < 4; p++) begin
+      if (inflight_most[p] < held_before_reset[p]) begin
+        fail($sformatf("req%0d accepted %0d misses after a core reset with fills stalled, %0d before it",
+                       p, inflight_most[p], held_before_reset[p]));
       end
     end
     memory_latency_min     = 1;

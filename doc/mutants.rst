@@ -1,0 +1,92 @@
+.. ============================================================================
+.. mutants.rst : mutants that the bench does not catch, and why
+.. ============================================================================
+
+==============================
+Corvus-SF surviving mutants
+==============================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic at each level, and runs the top-level testbench against
+each. This document lists every mutant that survives that draw, what it
+changes, and why no bench run can catch it without breaking a rule of the
+Corvus-SF interface. The numbers are those of the sign-off draw with its
+default seed.
+
+1. Survivors
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Level, no.
+     - Mutant
+     - Why the bench cannot catch it
+   * - partition 20
+     - corvus_part_cache, the way-0 valid bit of a set is also set by an
+       install into way 1 (``install_here & ~install_way`` with the
+       inversion stuck at 1).
+     - An install into way 1 while way 0 is invalid does not happen. The
+       victim way is taken from the valid bits of the lookup, which a drop
+       in the same cycle clears; a miss looked up in the cycle before a
+       drop is marked stale by the retirement and the drop (mark_stale
+       covers both cycles) and is not installed; a second install into the
+       same set takes the other way of an install that has validated it.
+       This is read from the RTL and not proved by a tool: the proof that
+       sign-off tries starts from zeros and cannot use this invariant. The drops run now sends, in each of 23 rounds, a miss of
+       the set of a line that sits alone in way 0 one cycle later against
+       a one-granule change's retirement, and then checks that the line
+       misses and gives the new world.
+   * - partition 95
+     - corvus_part_intake, req_ready is not cleared by the reset (the
+       reserved count still is).
+     - req_ready then falls one cycle later, in the first cycle after the
+       partition's reset acts, because the configured flag clears. The
+       port is still closed within five cycles of rst_n falling, which is
+       what section 1 of the interface allows.
+   * - top 12
+     - corvus_part_tracker in partition 0, the pin register of
+       tracker_active for tracker 1 stuck at 1.
+     - The tracker's copy only counts where a request's range bit is set,
+       and that bit is set by the tracker's load and cleared at its
+       retirement. So the stuck bit only makes the tracker answer between
+       its load and its activation, with the old world and the tracker
+       bit set, which the interface allows for a change that is not yet
+       reported as allocated (section 6).
+   * - top 91
+     - corvus_completion_queue, the shift of the word in the last queue
+       slot on a pop (``pop`` stuck at 0 in the word of slot 4).
+     - Every event that may still reach the queue holds a slot from its
+       decision on, and the command port closes while the slots could run
+       out, so the queue does not hold all its words while a pop and an
+       arrival meet, and the last slot's shift is not used. This is read
+       from the slot accounting of the RTL; no tool proved it.
+   * - top 110
+     - corvus_command_queue, command_ready for a change is not gated by
+       the synchronised core reset.
+     - command_ready then falls one cycle after the reset acts, from its
+       registered term. It is still closed within five cycles of rst_n
+       falling (interface, section 1).
+
+2. Bench runs added for these survivors
+=======================================
+
+Two checks were added while these survivors were studied. Neither catches
+the survivors above, for the reasons given there.
+
+- +test=hazard: with every hazard queue full and the fills held, a core
+  reset; each partition must then take as many misses again as before the
+  reset, with no fill returned. A partition whose reserved count is not
+  cleared by the reset (a stronger variant of survivor 95, written by hand
+  in a scratch copy of the RTL) takes none and fails this run.
+- +test=drops: the drop race of survivor 20, above. In a scratch build with
+  a probe in the check cache of partition 0 (not part of the repository),
+  seed 12, the misses of the 23 rounds were looked up in every cycle from
+  16 before to 6 after the drop of their set. The one looked up in the
+  cycle of the retirement saw the way-0 line still valid, chose way 1, was
+  marked stale and looked up again after the drop. A hand-written copy of
+  mutant 20 passed this run, as the reasoning above says. With the
+  drop's own cycle also taken out of mark_stale in that copy, the run
+  fails in the round that sends its miss 26 cycles after the release: the
+  way-0 line is not read again.
