@@ -135,3 +135,14 @@ the stage that measures them.
      - 0
      - 30,612
      - 79.4% of the channels
+   * - make_signoff_03
+     - f4f9ba9
+     - corvus_part and corvus_sf
+     - make signoff from a clean checkout: both levels from RTL to GDS, whole sign-off at both (PASS), own checks 13 of 13, figures and pictures equal to part_eco_01 and make_signoff_02
+     - +1.7 partition, +34.8 top (sign-off)
+     - 0
+     - +4.1 partition, +2.4 top (FF, sign-off)
+     - 0
+     - 0
+     - 28,925 and 30,612
+     - 54.2%, 79.4% of the channels

@@ -19,7 +19,8 @@ power straps.
 ## Status
 
 Both levels are **SIGNOFF PASS** in their whole `signoff` runs, and every
-one of the project's own checks passes (run make_signoff_02); nothing is
+one of the project's own checks passes (runs make_signoff_02 and, from a
+clean checkout, make_signoff_03); nothing is
 listed in `signoff/pending`. The RTL of both levels and the testbench are
 complete, and the bench, coverage, mutants and gate-level runs pass.
 The partition is routed to GDS with its abstract and three timing views,
@@ -42,19 +43,18 @@ Flat timing through both levels (`make check-flat-timing`) passes setup
 and hold at both corners (hold +1.6 ps at FF) and its skew over every
 flop is 84.3 ps at SS (run make_signoff_02).
 
-`make signoff` ran at both levels in a checkout that kept the results
-folder of the earlier runs, so only the stages whose files had changed
-ran again (run make_signoff_02, section 4). A rebuild from a clean
-checkout is under way in a second checkout with an empty results folder:
-the partition has been built to GDS and views, and its whole `signoff`
-run is SIGNOFF PASS; the top has run through global route. The
-partition's final netlist, DEF, LEF abstract, three timing views, the
-timing reports of each stage and its ECO's changes match those of the
-recorded partition byte for byte, and its SPEF differs only in the date
-line; the cell-count reports differ only in their
-lines' layout, which the reporting code changed after the recorded run. It takes over eight hours on this machine, longer
-than one working session, and is not finished; `make signoff` from a
-clean checkout is therefore still open. The runs are recorded in `runs/`.
+`make signoff` rebuilds both levels from a clean checkout: run
+make_signoff_03 started from an empty results folder in a fresh clone, on
+15 cores, built both levels from the RTL to GDS and views, ran the whole
+`signoff` at each level (both SIGNOFF PASS) and passed all 13 of its
+checks in 3 hours 47 minutes. Its figures and both layout pictures equal
+those of runs part_eco_01 and make_signoff_02, which had reused a results
+folder: at a fixed thread count the flow repeats.
+
+The bench's surviving mutants (partition 20 and 95, top 12, 91 and 110)
+are explained one by one in `doc/mutants.rst`: by reasoning from the RTL
+(no tool proved it), two cannot be reached, and three change an output
+only within what the interface allows.
 
 ### RTL freeze
 
@@ -74,18 +74,18 @@ Each figure below names the run that made it. Slack is at SS (0.63 V,
 | Lookups per cycle, each partition | at least 1.0 | 1.0 | bench workload, part_eco_01 sign-off |
 | Hit latency | at most 5 edges | 4 | bench workload, part_eco_01 sign-off |
 | 2 MB world change | at most 8,256 cycles | 8,197 | bench workload, part_eco_01 sign-off |
-| Placed cells | about 114,000 | 146,312: 28,925 per partition and 30,612 top, routed | part_eco_01, make_signoff_02 |
+| Placed cells | about 114,000 | 146,312: 28,925 per partition and 30,612 top, routed | part_eco_01, make_signoff_02 and make_signoff_03 |
 | Partition setup and hold, routed | met | +1.7 ps setup at SS, +4.1 ps hold at FF | part_eco_01 sign-off |
-| Top setup and hold | met | +34.8 ps setup at SS, +2.4 ps hold at FF | make_signoff_02 sign-off |
+| Top setup and hold | met | +34.8 ps setup at SS, +2.4 ps hold at FF | make_signoff_02 and make_signoff_03 sign-off |
 | Partition utilization | 54% at the routed stage | 54.2% | part_eco_01 sign-off |
-| Top channels | at most 12 um | 12.000 um widest | make_signoff_02, make check-targets-top |
-| SLVT share, each level | at most 28% | 10.4% partition, 13.2% top, routed | part_eco_01, make_signoff_02 |
-| Insertion delay from the corner | at most 595 ps | 487.8 ps at SS, at fill_data_reg[19] | make_signoff_02, make check-flat-timing |
-| Skew over every flop | at most 100 ps | 84.3 ps at SS and 70.6 ps at FF through both levels | make_signoff_02, make check-flat-timing |
-| Setup and hold through both levels, flat | met | +34.8 ps setup at SS, +1.6 ps hold at FF | make_signoff_02, make check-flat-timing |
-| Static IR drop per rail | at most 3% | partition 0.32% VDD and 0.35% VSS, top 1.74% and 1.72%, 2.06% and 2.07% summed | part_eco_01 and make_signoff_02 sign-off |
-| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.82% and 99.75% | part_eco_01 and make_signoff_02 sign-off |
-| Mutants | signoff's bars | partition 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20), with the drops test; partition 26 of 30 before it | coverage and mutants runs at both levels on commit f4f9ba9's RTL; part_eco_01 and make_signoff_02 sign-off |
+| Top channels | at most 12 um | 12.000 um widest | make_signoff_02 and make_signoff_03, make check-targets-top |
+| SLVT share, each level | at most 28% | 10.4% partition, 13.2% top, routed | part_eco_01, make_signoff_02 and make_signoff_03 |
+| Insertion delay from the corner | at most 595 ps | 487.8 ps at SS, at fill_data_reg[19] | make_signoff_02 and make_signoff_03, make check-flat-timing |
+| Skew over every flop | at most 100 ps | 84.3 ps at SS and 70.6 ps at FF through both levels | make_signoff_02 and make_signoff_03, make check-flat-timing |
+| Setup and hold through both levels, flat | met | +34.8 ps setup at SS, +1.6 ps hold at FF | make_signoff_02 and make_signoff_03, make check-flat-timing |
+| Static IR drop per rail | at most 3% | partition 0.32% VDD and 0.35% VSS, top 1.74% and 1.72%, 2.06% and 2.07% summed | part_eco_01, make_signoff_02 and make_signoff_03 sign-off |
+| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.82% and 99.75% | part_eco_01, make_signoff_02 and make_signoff_03 sign-off |
+| Mutants | signoff's bars | partition 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20), with the drops test; partition 26 of 30 before it; survivors explained in `doc/mutants.rst` | coverage and mutants runs at both levels on commit f4f9ba9's RTL; part_eco_01, make_signoff_02 and make_signoff_03 sign-off |
 
 ## Tools
 
@@ -115,8 +115,10 @@ four-state reset simulation, SLVT share, utilization, channel widths and
 the IR sum (`check-targets-*`), flat timing with insertion and skew through
 the hierarchy (`check-flat-timing`), and the scan shift simulation of every
 chain (`check-scan-shift-*`), each with its run on a spoiled input. A miss
-listed in `signoff/pending` counts as open. The partition's detailed route
-alone takes over two hours on 8 threads.
+listed in `signoff/pending` counts as open. From a clean checkout it took
+3 hours 47 minutes on a 15-core machine (run make_signoff_03), of which
+the partition's detailed route and ECO took 47 and 45 minutes on 8
+threads.
 
 Each of the top's stages runs at a fixed thread count (`flow/top.mk`),
 since results repeat exactly only at a fixed count; the partition's run
