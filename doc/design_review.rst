@@ -148,7 +148,8 @@ Bench runs are named by their plusargs.
        NUM_TRACKERS is set from the synthesized count plus those additions
        and checked at the first placement (specification, section 10).
      - Run num_trackers set NUM_TRACKERS to 4 from the counts at 8 and 4.
-       Runs part_eco_01 and make_signoff_02 hold 28,925 cells in each
+       Runs part_eco_01 and make_signoff_02, and make_signoff_03 from a
+       clean checkout, hold 28,925 cells in each
        partition and 30,612 in the top, both routed, 146,312 in all
        against the estimate of 114,000. The clock trees with their
        balancing, the hold repair, the ECO's 285 hold cells and the port
