@@ -110,12 +110,12 @@ $(foreach stage,$(PART_STAGES),$(eval \
 
 $(PART)/floorplan.odb $(PART)/pdn.odb $(PART)/scan.odb $(PART)/cts.odb \
 $(PART)/route.odb $(PART)/eco.odb $(PART)/final.odb: $(PART)/%.odb: $(PART)/%.inputs
-	$(FLOW_RUN) $(PART)/logs/$*.log \
+	FLOW_TARGET=$@ $(FLOW_RUN) $(PART)/logs/$*.log \
 	  env $(PART_ENV) STAGE=$* openroad -no_splash -exit flow/lib/stage.tcl
 	@cat $(PART)/reports/$*_*.txt 2>/dev/null | grep -E '^(cells|utilization|wns|tns|hold|setup|insertion|skew|drc)' || true
 
 $(PART)/place.odb: $(PART)/place.inputs flow/lib/image.py
-	$(FLOW_RUN) $(PART)/logs/place.log \
+	FLOW_TARGET=$@ $(FLOW_RUN) $(PART)/logs/place.log \
 	  env $(PART_ENV) STAGE=place openroad -no_splash -exit flow/lib/stage.tcl
 	$(FLOW_RUN) $(PART)/logs/place_image.log \
 	  $(PART_IMAGE) $(PART)/place.def $(PART)/place.png
@@ -124,7 +124,7 @@ $(PART)/place.odb: $(PART)/place.inputs flow/lib/image.py
 # Global route runs in an off-screen GUI session, which draws the
 # congestion map.
 $(PART)/grt.odb: $(PART)/grt.inputs
-	$(FLOW_RUN) $(PART)/logs/grt.log \
+	FLOW_TARGET=$@ $(FLOW_RUN) $(PART)/logs/grt.log \
 	  env $(PART_ENV) STAGE=grt QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui flow/lib/stage.tcl
 	@cat $(PART)/reports/grt_overflow.txt $(PART)/reports/grt_timing.txt

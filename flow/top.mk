@@ -96,7 +96,7 @@ $(foreach stage,$(TOP_OR_STAGES),$(eval \
 
 $(TOP)/floorplan.odb $(TOP)/pdn.odb $(TOP)/scan.odb $(TOP)/cts.odb \
 $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: $(TOP)/%.odb: $(TOP)/%.inputs
-	$(FLOW_RUN) $(TOP)/logs/$*.log \
+	FLOW_TARGET=$@ $(FLOW_RUN) $(TOP)/logs/$*.log \
 	  env $(TOP_ENV) THREADS=$(or $(TOP_THREADS_$*),$(TOP_THREADS)) STAGE=$* \
 	  openroad -threads $(or $(TOP_THREADS_$*),$(TOP_THREADS)) -no_splash -exit $(TOP_STAGE)
 	@cat $(TOP)/reports/$*_*.txt 2>/dev/null | grep -E '^(cells|utilization|wns|tns|hold|setup|insertion|skew|drc)' || true
@@ -107,7 +107,7 @@ TOP_LEFS  = $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \
 TOP_IMAGE = $(FLOW_PYTHON) flow/lib/image.py $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 $(TOP)/place.odb: $(TOP)/place.inputs
-	$(FLOW_RUN) $(TOP)/logs/place.log \
+	FLOW_TARGET=$@ $(FLOW_RUN) $(TOP)/logs/place.log \
 	  env $(TOP_ENV) STAGE=place openroad -threads $(TOP_THREADS) -no_splash -exit $(TOP_STAGE)
 	$(FLOW_RUN) $(TOP)/logs/image.log $(TOP_IMAGE) $(TOP)/place.def $(TOP)/place.png
 	@cat $(TOP)/reports/place_cells.txt $(TOP)/reports/place_timing.txt
@@ -115,7 +115,7 @@ $(TOP)/place.odb: $(TOP)/place.inputs
 # Global route runs in an off-screen GUI session, which draws the
 # congestion map.
 $(TOP)/grt.odb: $(TOP)/grt.inputs
-	$(FLOW_RUN) $(TOP)/logs/grt.log \
+	FLOW_TARGET=$@ $(FLOW_RUN) $(TOP)/logs/grt.log \
 	  env $(TOP_ENV) STAGE=grt QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOP_THREADS) -no_splash -gui $(TOP_STAGE)
 	@cat $(TOP)/reports/grt_overflow.txt $(TOP)/reports/grt_timing.txt

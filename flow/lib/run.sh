@@ -2,16 +2,35 @@
 # ============================================================================
 # run.sh : run one flow step with its log and run time
 # ============================================================================
+# With FLOW_TARGET set, the step's output file is marked FILE.partial while
+# the step runs, and is removed with its mark when the step fails, so that
+# make never takes the output of a failed step as done. A step that is
+# killed outright leaves the mark, and stamp.sh then removes the output
+# before make looks at it.
 set -uo pipefail
 
 log=${1:?usage: run.sh LOG COMMAND...}
 shift
 mkdir -p "$(dirname "$log")"
 
+target=${FLOW_TARGET:-}
+if [ -n "$target" ]; then
+  mkdir -p "$(dirname "$target")"
+  : >"$target.partial"
+fi
+
 start=$(date +%s)
 "$@" >"$log" 2>&1
 status=$?
 elapsed=$(( $(date +%s) - start ))
+
+if [ -n "$target" ]; then
+  if [ $status -eq 0 ]; then
+    rm -f "$target.partial"
+  else
+    rm -f "$target" "$target.partial"
+  fi
+fi
 
 step=$(basename "$log" .log)
 printf "%-12s %6d s  exit %d\n" "$step" "$elapsed" "$status" | tee -a "$(dirname "$log")/times.txt"

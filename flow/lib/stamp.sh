@@ -16,6 +16,15 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
 done
 [ $# -gt 0 ] && shift
 
+# A stage that was killed while it ran leaves its database marked partial
+# (run.sh): the database and the stamp go, so that make runs the stage
+# again.
+output=${stamp%.inputs}.odb
+if [ -e "$output.partial" ]; then
+  echo "stamp.sh: $output is from a stage that did not finish; it runs again" >&2
+  rm -f "$output" "$output.partial" "$stamp"
+fi
+
 next=$(mktemp "$stamp.XXXXXX")
 {
   for file in "${files[@]}"; do
