@@ -128,7 +128,9 @@ against 2 hours 8 minutes, its ECO 45 minutes against 2 hours 15).
   stage's own 4 ps margin; partition setup at SS keeps +1.7 ps.
 - The tree stage still levels on placement parasitics, and the top's ECO
   corrects its overshoot after routing.
-- A stage that is stopped while it writes its database can leave a file
-  that make takes as complete; a resumed build should be checked for it.
+- A stage that was stopped after writing its database could leave a file
+  that make took as complete. Since commit abcf969 (after this run) the
+  flow marks a stage's database as partial while the stage runs and runs
+  a marked stage again; this run did not need it.
 - The five surviving mutants are explained in the Corvus-SF surviving
   mutants document; none is caught by the bench.
