@@ -127,7 +127,9 @@ at `FLOW_THREADS` (8).
 Other entry points are `make model` (protocol models) and the stage
 targets in `flow/flow.mk` (`part-*`) and `flow/top.mk` (`top-*`). Make
 `build/` a link to a folder outside the checkout to keep results between
-checkouts; every stage redoes only when the content of its inputs changes.
+checkouts; every stage redoes only when the content of its inputs changes. A stage
+that was stopped or failed before it finished runs again, since its
+database is marked partial while it runs.
 
 ## Layout of the repository
 
