@@ -30,10 +30,12 @@ module corvus_config_receiver
   // reset, so a handshake in flight completes. It rises only with a capture,
   // which waits for the reset to end.
   //
-  // A capture also waits for the ring node to be out of reset. At power-up
-  // the ring's own reset acts only on its third ring clock edge, after a
-  // short core reset may have ended, and until then its request and data
-  // are undefined.
+  // A capture also waits for ring_rst_n to read high through a synchroniser
+  // in this clock. That does not show the ring node to be out of reset: the
+  // node's reset synchroniser has no reset, so at power-up it shows its
+  // power-up value until ring_clk has made two edges with ring_rst_n low,
+  // and until then the node's request and data are undefined. The power-up
+  // order of the two resets keeps a capture out of that window.
   logic request_sync;
   logic ring_running;
   logic acknowledge_q;

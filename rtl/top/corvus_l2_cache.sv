@@ -19,6 +19,7 @@ module corvus_l2_cache
   input  logic                                 id_available,
   input  logic [3:0]                           free_id,
   output logic                                 reserve_valid,
+  output logic [3:0]                           reserve_id,
   output logic [1:0]                           reserve_part,
   output logic [MISS_TAG_BITS-1:0]             reserve_tag,
   output logic [TABLE_LINE_BITS-1:0]           reserve_line,
@@ -26,6 +27,8 @@ module corvus_l2_cache
   output logic [3:0]                           hit_release_id,
   output logic                                 read_request_valid,
   output logic [3:0]                           read_request_id,
+  input  logic [15:0]                          entry_live,
+  input  logic [15:0][TABLE_LINE_BITS-1:0]     entry_line,
   input  logic                                 beat_valid,
   input  logic [1:0]                           beat_part,
   input  logic [MISS_TAG_BITS-1:0]             beat_tag,
@@ -156,6 +159,34 @@ module corvus_l2_cache
   end
 
   // --------------------------------------------------------------------------
+  // One read in flight per line
+  // --------------------------------------------------------------------------
+  // A lookup starts without taking its miss. In its first slot its line is
+  // compared with the line of every live read entry (busy, not stale: its
+  // data will be installed) and with the installer's. If one holds the
+  // line, the lookup is cancelled and the miss stays at the head of its
+  // partition's buffer, to look up again once that read has been installed
+  // or hit. Otherwise the miss is taken and its read entry reserved in that
+  // slot. So a line has at most one read in flight whose data will be
+  // installed, and later misses are answered from the installed line.
+  logic [TABLE_LINE_BITS-1:0] access_line;
+  logic                       line_held;
+  logic                       lookup_taken;
+  logic                       lookup_cancelled;
+
+  assign access_line = {access_tag_q, access_set_q[7:1]};
+
+  always_comb begin
+    line_held = installer_busy_q && (installer_line_q == access_line);
+    for (int r = 0; r < 16; r++) begin
+      line_held = line_held || (entry_live[r] && (entry_line[r] == access_line));
+    end
+  end
+
+  assign lookup_taken     = (access_kind_q == SLOT_LOOKUP_LOW) && !line_held;
+  assign lookup_cancelled = (access_kind_q == SLOT_LOOKUP_LOW) && line_held;
+
+  // --------------------------------------------------------------------------
   // Slot sequence
   // --------------------------------------------------------------------------
   logic  decision_point;
@@ -173,7 +204,7 @@ module corvus_l2_cache
 
   always_comb begin
     case (access_kind_q)
-      SLOT_LOOKUP_LOW:        next_kind = SLOT_LOOKUP_HIGH;
+      SLOT_LOOKUP_LOW:        next_kind = line_held ? SLOT_IDLE : SLOT_LOOKUP_HIGH;
       SLOT_INSTALL_READ_LOW:  next_kind = SLOT_INSTALL_READ_HIGH;
       SLOT_INSTALL_READ_HIGH: next_kind = SLOT_INSTALL_WAIT;
       SLOT_INSTALL_WAIT:      next_kind = SLOT_INSTALL_WRITE_LOW;
@@ -190,11 +221,12 @@ module corvus_l2_cache
     endcase
   end
 
-  assign miss_pop      = start_lookup ? miss_pick : 4'd0;
-  assign reserve_valid = start_lookup;
-  assign reserve_part  = pick_part;
-  assign reserve_tag   = pick_tag;
-  assign reserve_line  = pick_line;
+  assign miss_pop      = lookup_taken ? (4'd1 << access_part_q) : 4'd0;
+  assign reserve_valid = lookup_taken;
+  assign reserve_id    = access_id_q;
+  assign reserve_part  = access_part_q;
+  assign reserve_tag   = access_miss_tag_q;
+  assign reserve_line  = access_line;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -341,8 +373,11 @@ module corvus_l2_cache
   // --------------------------------------------------------------------------
   // Read stage: macro outputs and valid bits
   // --------------------------------------------------------------------------
+  // A cancelled lookup goes no further than its first macro read.
   always_ff @(posedge clk) begin
     if (reset) begin
+      read_kind_q <= SLOT_IDLE;
+    end else if (lookup_cancelled) begin
       read_kind_q <= SLOT_IDLE;
     end else begin
       read_kind_q <= access_kind_q;
@@ -452,12 +487,19 @@ module corvus_l2_cache
   // Installer
   // --------------------------------------------------------------------------
   // A response that is neither an error nor stale is copied from the fill
-  // register and written into the cache. A drop or clear before its writes
-  // stops it.
+  // register and written into the cache. A clear, or a drop whose groups
+  // include the line's two sets, stops it, and the same invalidation clears
+  // any valid bit that its compare has set, so a valid bit never outlives
+  // its write. Any other drop lets it finish: the read was not stale, so its
+  // data is not older than that drop.
   logic handoff;
+  logic handoff_covered;
+  logic install_covered;
   logic installer_clk;
 
-  assign handoff = response_valid && !response_error && !response_stale;
+  assign handoff         = response_valid && !response_error && !response_stale;
+  assign handoff_covered = invalidate_q && invalidate_mask_q[response_line[6:2]];
+  assign install_covered = invalidate_q && invalidate_mask_q[installer_line_q[6:2]];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -468,7 +510,7 @@ module corvus_l2_cache
       if (handoff) begin
         installer_busy_q    <= 1'b1;
         installer_started_q <= 1'b0;
-        installer_live_q    <= !invalidate_q;
+        installer_live_q    <= !handoff_covered;
       end else begin
         if (start_install) begin
           installer_started_q <= 1'b1;
@@ -476,7 +518,7 @@ module corvus_l2_cache
         if (access_kind_q == SLOT_INSTALL_WRITE_HIGH) begin
           installer_busy_q <= 1'b0;
         end
-        if (invalidate_q) begin
+        if (install_covered) begin
           installer_live_q <= 1'b0;
         end
       end

@@ -385,6 +385,7 @@ module corvus_sf
   logic                                  id_available;
   logic [3:0]                            free_id;
   logic                                  reserve_valid;
+  logic [3:0]                            reserve_id;
   logic [1:0]                            reserve_part;
   logic [MISS_TAG_BITS-1:0]              reserve_tag;
   logic [TABLE_LINE_BITS-1:0]            reserve_line;
@@ -392,6 +393,8 @@ module corvus_sf
   logic [3:0]                            hit_release_id;
   logic                                  read_request_valid;
   logic [3:0]                            read_request_id;
+  logic [15:0]                           entry_live;
+  logic [15:0][TABLE_LINE_BITS-1:0]      entry_line;
   logic                                  beat_valid;
   logic [1:0]                            beat_part;
   logic [MISS_TAG_BITS-1:0]              beat_tag;
@@ -471,6 +474,7 @@ module corvus_sf
     .id_available       (id_available),
     .free_id            (free_id),
     .reserve_valid      (reserve_valid),
+    .reserve_id         (reserve_id),
     .reserve_part       (reserve_part),
     .reserve_tag        (reserve_tag),
     .reserve_line       (reserve_line),
@@ -478,6 +482,8 @@ module corvus_sf
     .hit_release_id     (hit_release_id),
     .read_request_valid (read_request_valid),
     .read_request_id    (read_request_id),
+    .entry_live         (entry_live),
+    .entry_line         (entry_line),
     .beat_valid         (beat_valid),
     .beat_part          (beat_part),
     .beat_tag           (beat_tag),
@@ -509,6 +515,7 @@ module corvus_sf
     .id_available       (id_available),
     .free_id            (free_id),
     .reserve_valid      (reserve_valid),
+    .reserve_id         (reserve_id),
     .reserve_part       (reserve_part),
     .reserve_tag        (reserve_tag),
     .reserve_line       (reserve_line),
@@ -516,6 +523,8 @@ module corvus_sf
     .hit_release_id     (hit_release_id),
     .read_request_valid (read_request_valid),
     .read_request_id    (read_request_id),
+    .entry_live         (entry_live),
+    .entry_line         (entry_line),
     .beat_valid         (beat_valid),
     .beat_part          (beat_part),
     .beat_tag           (beat_tag),

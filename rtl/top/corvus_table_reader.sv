@@ -16,6 +16,7 @@ module corvus_table_reader
   output logic                       id_available,
   output logic [3:0]                 free_id,
   input  logic                       reserve_valid,
+  input  logic [3:0]                 reserve_id,
   input  logic [1:0]                 reserve_part,
   input  logic [MISS_TAG_BITS-1:0]   reserve_tag,
   input  logic [TABLE_LINE_BITS-1:0] reserve_line,
@@ -23,6 +24,8 @@ module corvus_table_reader
   input  logic [3:0]                 hit_release_id,
   input  logic                       read_request_valid,
   input  logic [3:0]                 read_request_id,
+  output logic [15:0]                entry_live,
+  output logic [15:0][TABLE_LINE_BITS-1:0] entry_line,
 
   // Read data into the fill register
   output logic                       beat_valid,
@@ -101,7 +104,7 @@ module corvus_table_reader
       stale_q   <= '0;
     end else begin
       for (int r = 0; r < READS; r++) begin
-        if (reserve_valid && free_id == 4'(r)) begin
+        if (reserve_valid && reserve_id == 4'(r)) begin
           busy_q[r]  <= 1'b1;
           stale_q[r] <= 1'b0;
         end else begin
@@ -127,7 +130,7 @@ module corvus_table_reader
 
     corvus_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reserve_valid && free_id == 4'(r)),
+      .enable      (reserve_valid && reserve_id == 4'(r)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -145,7 +148,15 @@ module corvus_table_reader
     assign part_q[r] = part_entry;
     assign tag_q[r]  = tag_entry;
     assign line_q[r] = line_entry;
+
+    assign entry_line[r] = line_entry;
   end
+
+  // An entry that is busy and not stale holds its line from its lookup to
+  // its hit or beat, and the second-level cache takes no other miss of that
+  // line meanwhile. A stale entry's data is never installed, so it holds
+  // nothing.
+  assign entry_live = busy_q & ~stale_q;
 
   // --------------------------------------------------------------------------
   // Line read port, shared by the address and the install request
@@ -164,12 +175,15 @@ module corvus_table_reader
   // --------------------------------------------------------------------------
   // Read address, one read at a time
   // --------------------------------------------------------------------------
-  // The 48-bit sum of table base and line is split over two stages.
+  // The 48-bit sum of table base and line is split over two stages. Stage 0
+  // takes the whole base, the low half into the sum and the high half into
+  // a register, so that a read never mixes two bases.
   logic                       address_busy_q;
   logic [1:0]                 address_stage_q;
   logic [3:0]                 address_id_q;
   logic [TABLE_LINE_BITS-1:0] address_line_q;
   logic [24:0]                sum_low_q;
+  logic [51:28]               base_high_q;
   logic                       arvalid_q;
   logic [3:0]                 arid_q;
   logic [51:0]                araddr_q;
@@ -222,11 +236,12 @@ module corvus_table_reader
       address_line_q <= line_read;
     end
     if (address_stage_q == 2'd0) begin
-      sum_low_q <= {1'b0, table_base[27:4]} + {1'b0, address_line_q[23:0]};
+      sum_low_q   <= {1'b0, table_base[27:4]} + {1'b0, address_line_q[23:0]};
+      base_high_q <= table_base[51:28];
     end
     if (address_stage_q == 2'd1) begin
       arid_q   <= address_id_q;
-      araddr_q <= {table_base[51:28] + {14'd0, address_line_q[33:24]} + {23'd0, sum_low_q[24]},
+      araddr_q <= {base_high_q + {14'd0, address_line_q[33:24]} + {23'd0, sum_low_q[24]},
                    sum_low_q[23:0],
                    4'd0};
     end
