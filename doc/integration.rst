@@ -17,8 +17,8 @@ Corvus-SF specification.
 1. Hand-off views
 =================
 
-The views below are built by make from the routed database of each level.
-None has been built yet.
+The views below are built by make from the routed database of each level
+(``make signoff``, run records in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -74,14 +74,16 @@ that rests on them is an estimate.
 2. Reset and configuration
 ==========================
 
-Both resets are active low and asynchronous at the pins, and each takes
-effect in its own domain within three cycles. Both clocks must run during
-reset, because every flip-flop resets synchronously. The block is brought
-up in the steps below.
+Both resets are active low and asynchronous at the pins. How long each must
+be held and when the ports close and open are given in the Corvus-SF
+interface, section 1. Both clocks must run during reset, because every
+flip-flop resets synchronously. The block is brought up in the steps below.
 
-1. Start clk and ring_clk, and hold rst_n and ring_rst_n low for at least
-   three cycles of their own clocks. Reset the AXI4 memory partner and the
-   slices' maintenance ports with rst_n.
+1. Start clk and ring_clk, and hold rst_n and ring_rst_n low for as long as
+   the Corvus-SF interface, section 1, asks. Reset the AXI4 memory partner
+   and the slices' maintenance ports with rst_n. At power-up, release rst_n
+   only after ring_clk has made at least three rising edges with ring_rst_n
+   low.
 2. Release both resets, in either order. The ring node delivers its reset
    configuration to the core, with the filter disabled, and the core ports
    open once it has arrived. Until the filter is enabled, every request is
@@ -104,26 +106,36 @@ The AXI4 memory partner and the slices' maintenance ports must be reset
 with the core. After the release, the ring node delivers the configuration
 again, and the core ports stay closed until it has arrived, which STATUS
 bit 0 shows. The trackers and the command queue are cleared, so software
-sends again every change that had not been reported done.
+sends again every change that had not been reported done. A configuration
+write to a node whose core is held in reset is answered only after the core
+has left reset and taken the configuration, and the ring carries nothing
+else meanwhile.
 
 2.2 Ring reset alone
 --------------------
 
 The core keeps its configuration and serves requests, but the ring
-registers read their reset values. Software then writes the configuration
-registers again with the values in force. The core clears no cache for a
-write that delivers the values that it already holds (Corvus-SF interface,
-section 8.2).
+registers read their reset values. Every configuration write sends the whole
+configuration, with the reset values of the registers not yet written
+(Corvus-SF interface, sections 1.2 and 8.2), so every order of the three
+writes passes through enable 0 or another table base and clears the check
+caches on the way. Before writing any configuration register, the home node
+stops sending requests and waits for the verdicts of those in flight.
+Software then writes TABLE_BASE_LO, TABLE_BASE_HI and CONTROL with the
+values in force, and requests resume after the response to the last write.
 
 2.3 Moving the table
 --------------------
 
 The two halves of the table base are delivered by separate writes, and
 each write that changes the base clears every check cache. Requests
-between the two writes are checked against a base that mixes the old and
-the new half. The home node
-should therefore hold its requests while both halves change, or the new
-table should be placed so that only one half differs.
+between the two writes would be checked against a base that mixes the old
+and the new half, and requests in flight at a write may be answered under
+either configuration (Corvus-SF interface, section 6.2). Before writing any
+configuration register, the home node stops sending requests and waits for
+the verdicts of those in flight. Software then writes TABLE_BASE_LO,
+TABLE_BASE_HI and CONTROL with the new values, and requests resume after the
+response to the last write.
 
 
 3. Partner guarantees

@@ -16,7 +16,9 @@ address or resource. Field positions are also in ``rtl/corvus_pkg.sv``.
 Time is counted in core clock cycles. Cycle *k* is the interval after rising
 edge *k*. A register loaded at edge *k* presents its value in cycle *k*. A
 valid/ready transfer happens in cycle *k* when valid and ready are both high
-in that cycle, and it is sampled at edge *k+1*.
+in that cycle, and it is sampled at edge *k+1*. req_valid and command_valid
+may fall before a transfer. A sender replaces a change refused by a full
+queue by a waiting release in this way.
 
 1. Clocks and resets
 ====================
@@ -36,8 +38,13 @@ Each reset is synchronised in its own domain by two flip-flops, passes
 through a pipelined reset tree (one register in the top and one at each
 partition's pin) and then acts synchronously. Each reset must be held
 asserted for at least five cycles of its own clock. Its assertion closes every
-port of its domain within five cycles of its own clock, and the ports stay
-closed for at least five cycles after its release. While a domain is in reset, every
+port of its domain within five cycles of its own clock. After the release,
+the top's ports (command, completion and AXI4) stay closed until the third
+rising edge of clk and the partitions' ports until the fifth, and all of
+them until the configuration has been delivered (section 1.1). No packet
+reaches ring_in in the first five ring_clk cycles after ring_rst_n rises,
+because the node drops a packet that arrives before it has left reset.
+While a domain is in reset, every
 port of that domain presents valid and ready low, so no port accepts a
 transfer while the logic behind it is in reset.
 
@@ -208,11 +215,13 @@ Bits       Field    Meaning
 31:30      op       the request's op
 =========  =======  ====================================================
 
-The access is allowed when its world equals the granule's world, or when it
-is the root world. With the filter disabled (CONTROL.enable = 0) every
-request gets allow = 1, bypass = 1 and the request's own world, without a
+A request on port *p* must have PA[7:6] = *p*. The access is allowed when
+its world equals the granule's world, or when it is the root world. With
+the filter disabled (CONTROL.enable = 0) every request, in a tracker's range
+too, gets allow = 1, bypass = 1 and the request's own world, without a
 lookup. When the table line could not be read (an AXI4 response other than
-OKAY) the verdict has fault = 1, allow = 0 and world 0.
+OKAY) the verdict has fault = 1, allow = 0 and world 0, unless a tracker
+covers the granule, which then gives its world with fault = 0.
 
 3.2 Flow
 --------
@@ -220,14 +229,22 @@ OKAY) the verdict has fault = 1, allow = 0 and world 0.
 Each partition accepts one request per cycle. req_ready is low while the
 core is in reset, until the configuration has been delivered after reset,
 while the requests already accepted could fill the 16-entry hazard queue,
-while the verdict output and its skid are full, and around a fill write or
-a repeated lookup, which take the check cache's single port in the cycle
-after req_ready falls. A request that hits in the check cache transfers its verdict no later
-than five edges after its own transfer while verdict_ready is high: a
-request transferred in cycle *r* has its verdict transferred in cycle
-*r+5* or earlier. A request that misses waits in the hazard queue for its
-table line and then repeats the lookup. A request to a line whose fill is
-outstanding waits for that fill and starts no second read.
+while the verdict output and its skid are full, and while its two-entry
+input register is full, which happens when fill writes and repeated
+lookups, which take the check cache's port first, hold it. A request that
+hits in the check cache transfers its verdict no later than five edges after
+its own transfer: a request transferred in cycle *r* has its verdict
+transferred in cycle *r+5* or earlier, while verdict_ready is high and no
+earlier request of its partition waits to repeat its lookup. A request that
+misses waits in the hazard queue for its table line and then repeats the
+lookup. A request to a line whose fill is outstanding waits for that fill
+and starts no second read. A request in a tracker's range looks up the check
+cache like any other, and on a miss it waits for its table line.
+
+A partition holds at most 20 requests between their transfer and the
+transfer of their verdicts: 16 that hold a hazard queue slot, from their
+transfer until their verdict is formed, and 4 in the verdict stage, the
+output register and its two-entry skid.
 
 Verdicts leave in any order. The bench matches them by txn, and the home
 node keeps txn values unique among the requests in flight on one partition.
@@ -286,7 +303,8 @@ The completion word is given below. Bits 31 to 22 are zero.
 Bits       Field       Meaning
 =========  ==========  =================================================
 1:0        kind        0 allocated, 1 done, 2 error
-5:2        tracker     tracker allocated, released or named
+5:2        tracker     tracker allocated, released or named; for an
+                       error, the command's tracker field
 21:6       tag         tag of the change, or of the erroneous command
 =========  ==========  =================================================
 
@@ -296,9 +314,10 @@ Bits       Field       Meaning
 A world change goes through these steps.
 
 1. Software sends a change command. It enters the 128-entry command queue.
-   command_ready is low for a change while the queue is full, and high for
-   a release, so it follows the op field of command_data in the same
-   cycle.
+   command_ready is high for a release while the core is configured and the
+   completion queue has room (step 3), and for any other op only when, in
+   addition, the command queue has a free entry, so it follows the op field
+   in the same cycle.
 2. The command at the head of the queue is allocated a tracker once a
    tracker is free and its range overlaps no allocated tracker's range.
    Commands behind it wait in order. The completion port reports
@@ -318,7 +337,10 @@ A world change goes through these steps.
 4. The flush sequencer walks the range. For each slice *s* it issues a
    clean-invalidate for every line of the range with PA[7:6] = *s*, in
    rising address order, one per cycle while the slice has a credit,
-   round-robin over the released trackers.
+   round-robin over the released trackers. The sequencer passes over a
+   tracker whose next line in the slice is the last of a 64 KB block until
+   the carry into the next block has been prepared for it, which each slice
+   does for one tracker at a time.
 5. When every line has been issued and every credit spent on the tracker's
    operations has returned, every check cache drops the lines that overlap
    the range, and fills in flight are marked (section 6.3). The tracker
@@ -375,8 +397,12 @@ internal event, meet on one address or resource is given below.
      - Both are answered, in any order. The second waits for the first's
        fill and starts no second read.
    * - Requests of several partitions to one line
-     - Each partition fills its own check cache. The shared cache serves
-       the second from its copy when present. Order is free.
+     - Each partition fills its own check cache. The line is read from
+       memory once: a miss of a line whose read is in flight waits at the
+       shared cache until that read has been installed, and is then
+       answered from the installed copy. A read marked by a drop or clear
+       (section 6.3) is not installed and holds no miss, so a miss after
+       the drop reads the line again. Order is free.
    * - A request and a fill of its line
      - The request either hits on the new line or waits for the fill. It
        never reads a line that is half written.
@@ -419,14 +445,23 @@ reads in flight, before any partition drops, so that no partition can
 refill a dropped line from an L2 copy of the old world. A clear, on a change of CONTROL.enable or of
 the table base, empties every check cache. In both cases each fill whose
 read was requested before the drop or clear is marked, and a marked fill is
-not installed and answers no request.
+not installed and answers no request. A line that the L2 is installing when
+a drop of its sets or a clear arrives is left invalid. A drop of other sets
+lets the install finish.
+
+Each L1 drops the sets from the index of the range's first table line to
+that of its last, every set for 256 lines or more. The L2 drops the groups
+of eight sets that these lines span, every set when the range crosses a
+32 MB boundary. A marked read may still be issued after the drop or clear,
+at the table base then in force.
 
 7. AXI4 read port
 =================
 
-The top reads one 128-bit table line per request, at byte address
+The top reads one 128-bit table line per line missed, at byte address
 TABLE_BASE + PA[51:18] x 16 (modulo 2^52), with ARLEN 0, ARSIZE 4 and ARBURST
-INCR. Up to 16 reads are outstanding, each with its own ARID. Responses may
+INCR. Each read takes the whole table base in one cycle, so its address uses
+the base from before or after a base write, never parts of both. Up to 16 reads are outstanding, each with its own ARID. Responses may
 return in any order. RRESP other than OKAY, or a beat with RLAST low, makes
 the line's verdicts fault. axi_rready may be held low while the fill path
 is busy.
@@ -457,28 +492,33 @@ Bits       Field    Meaning
 47         zero
 =========  =======  ====================================================
 
-A read's response carries the register value. A write's response carries
-the written data, and to a configuration register it is sent only after
-the new configuration has been delivered to the core, so it can take up to
-about ten ring cycles. While it waits, the node passes no other packet
-(there is none, with one request at a time).
+A response carries the request's node and addr fields. A read's response
+carries the register value. A write's response carries the written data,
+and to a configuration register it is sent only after the new configuration
+has been delivered to the core, within ten ring cycles while the core is out
+of reset. While it waits, the node passes no other packet (there is none,
+with one request at a time). A read's response, and the response to a write
+of a register other than CONTROL, TABLE_BASE_LO and TABLE_BASE_HI, leaves
+ring_out three ring cycles after the request arrives.
 
 8.2 Registers
 -------------
 
 The registers of one node are given below.
 
-=======  ===============  ====  ========  ===================================
-Addr     Name             Acc   Reset     Fields
-=======  ===============  ====  ========  ===================================
-0x00     ID               RO    43534601  constant
-0x01     CONTROL          RW    0         bit 0 enable
-0x02     TABLE_BASE_LO    RW    0         bits 31:4 table base [31:4],
-                                          bits 3:0 read 0
-0x03     TABLE_BASE_HI    RW    0         bits 19:0 table base [51:32]
-0x04     STATUS           RO    0         bit 0 configuration delivered
-                                          since the last core reset
-=======  ===============  ====  ========  ===================================
+=======  ===============  ====  ==========  ===================================
+Addr     Name             Acc   Reset       Fields
+=======  ===============  ====  ==========  ===================================
+0x00     ID               RO    43534601    constant
+0x01     CONTROL          RW    0           bit 0 enable
+0x02     TABLE_BASE_LO    RW    0           bits 31:4 table base [31:4],
+                                            bits 3:0 read 0
+0x03     TABLE_BASE_HI    RW    0           bits 19:0 table base [51:32]
+0x04     STATUS           RO    see bit 0   bit 0 configuration delivered
+                                            since the last core reset
+=======  ===============  ====  ==========  ===================================
+
+Bits that the table does not list read 0.
 
 Any write to CONTROL, TABLE_BASE_LO or TABLE_BASE_HI sends the whole
 configuration to the core by a synchronised handshake. The core clears every

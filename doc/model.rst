@@ -365,7 +365,13 @@ AXI4 errors, configuration clears, resets and credits (the top issues when
 it likes). The L2 is reduced to the choice of fill data above, which rests on
 decision 9 of the message model. Activation and freeing take the shortest
 latencies only. The five-cycle hit bound and the tracker bit of the verdict
-are not checked. The liveness property is checked on the decided model. Its
+are not checked. The model gives the input register the check cache's port
+first and has req_ready fall before a fill write or a repeated lookup
+(section 3.4 and section 5). The RTL does otherwise: it gives fill writes
+and then repeated lookups the port first, behind a two-entry input
+register, and lowers req_ready only when that register pair is full
+(Corvus-SF interface, section 3.2). The model does not follow the RTL in
+this. The liveness property is checked on the decided model. Its
 one reversed run, made with four queue slots, was stopped after 3 min 50 s
 with most states still unproven, so the orphan that it would show is also
 checked by the invariant on waiting requests, which fails at once.

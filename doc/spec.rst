@@ -22,9 +22,9 @@ The block is built on ASAP7 with the new SRAM release and runs at 850 MHz
 top (``corvus_sf``) that holds the shared logic. It is estimated at about
 114,000 placed cells and contains 25 SRAM macros. Ports, word formats,
 registers and ordering rules are given in the Corvus-SF interface and are
-not repeated here. No figure in this document comes from a run yet. Sizes
-and margins are derived from the estimates, and figures that rest on the
-typical-only macro views are estimates.
+not repeated here. Sizes and margins in sections 5 to 7 are derived from
+the estimates, and a figure from a run names the run. Figures that rest on
+the typical-only macro views are estimates.
 
 
 1. Function
@@ -78,9 +78,12 @@ a reset or a clear empties a cache in one cycle.
 A lookup that misses in an L1 sends the table line number to the top. The
 L2 answers when it holds both halves of the line. Otherwise the top reads
 the line over the AXI4 port, installs both halves in the L2 and returns the
-line to the partition. Up to 16 reads are outstanding. A line that returns
+line to the partition. Up to 16 reads are outstanding, and a line is read
+once: a miss of a line whose read is in flight waits at the L2 until the
+line has been installed, and is then answered from it. A line that returns
 with an error is installed nowhere, and the requests waiting for it get a
-fault verdict.
+fault verdict. A drop of the sets of a line that is being installed, or a
+clear, leaves the line invalid; any other drop lets the install finish.
 
 1.3 Trackers and the flush walk
 -------------------------------
@@ -102,7 +105,9 @@ ports is given in the Corvus-SF interface, section 6.1.
 The flush sequencer in the top walks the ranges of released trackers. For
 each slice it issues at most one clean-invalidate per cycle, taking the
 released trackers in round-robin order, and only while the slice holds a
-credit. Each slice starts with 16 credits and returns one for each
+credit, and passes over a tracker at the end of a 64 KB block until the
+carry into the next block has been prepared (Corvus-SF interface, section
+5.2, step 4). Each slice starts with 16 credits and returns one for each
 clean-invalidate that it has completed. A pointer moves only when its
 clean-invalidate is issued, so it never runs ahead of the work sent to the
 slice.
@@ -202,9 +207,11 @@ V      r+4     world extract, permission check, merge with the tracker result
 =====  ======  =============================================================
 
 The verdict is presented in cycle *r*\ +4 and transfers in that cycle while
-verdict_ready is high. This meets the rule of the Corvus-SF interface,
-section 3.2, with no spare cycle, so no stage can be added. The
-rebanked data ways must therefore fit the L stage as it stands.
+verdict_ready is high. A fill write ahead of the request, which takes the
+check cache's port first (section 2.3), makes it *r*\ +5, the bound of the
+Corvus-SF interface, section 3.2. That leaves no spare cycle, so no stage
+can be added, and the rebanked data ways must fit the L stage as it
+stands.
 
 The two banks of a way hold granules 0 to 31 and 32 to 63 of the line. They
 receive the same address and enable and are read in the same cycle, so
@@ -237,10 +244,11 @@ the input register fills, and req_ready falls.
 
 A request to a line whose fill is outstanding joins the queue and starts no
 second read. When a fill has been written, the requests waiting for it
-repeat their lookup. The tag and data macros are single-port, so a fill
-write or a repeated lookup takes the macros for one cycle, and req_ready is
-low in that cycle. The rate of one lookup per cycle therefore holds while
-requests hit.
+repeat their lookup. The tag and data macros are single-port. A fill write
+takes the port first, then a repeated lookup, then the request at the head
+of the two-entry input register, and req_ready falls only when that
+register pair is full. The rate of one lookup per cycle therefore holds
+while requests hit.
 
 2.4 Top
 -------
@@ -336,8 +344,8 @@ The two domains meet only at the configuration handshake of the ring node.
 Its request and acknowledge pass through two-flop synchronisers
 (``corvus_sync``), and those crossings are bounded to one core period. No
 port runs on a divided clock. Clock gates are ICGx1 cells behind
-``corvus_clock_gate``, and their test enable is driven by scan_en or
-test_mode.
+``corvus_clock_gate``, and their test enable is driven by scan_en alone.
+test_mode is read by no logic (Corvus-SF integration notes, section 5).
 
 4.2 Resets
 ----------
@@ -645,8 +653,8 @@ the block.
 8. Targets
 ==========
 
-The targets are listed below with the check that measures each one. None
-has been measured yet.
+The targets are listed below with the check that measures each one. The
+measured figures are in the README and the run records.
 
 .. list-table::
    :header-rows: 1
@@ -761,9 +769,9 @@ bench_world_change_cycles.
 
 One lookup per cycle follows from reading each macro once per lookup and
 writing it only on fills and drops (section 2.3). The four-stage pipeline
-of section 2.2 is built for *v* - *r* = 4, which is the rule of the
-Corvus-SF interface, section 3.2, and is tighter than the bound of 5 on the
-figure. The change bound is the 8,192 cycles of the walk (section 1.3) with
+of section 2.2 presents a hit's verdict at *v* - *r* = 4, and at 5 when a
+fill write takes the check cache's port ahead of it, which is the rule of
+the Corvus-SF interface, section 3.2, and the bound on the figure. The change bound is the 8,192 cycles of the walk (section 1.3) with
 an allowance of 64 cycles for the start of the walk and the issue path
 through the partition.
 
