@@ -581,6 +581,20 @@ module corvus_sf_tb;
   logic [31:0]     pulse_word       [4];
   logic [46:0]     watch_line       [4];
   longint          watch_cycle      [4];
+  longint          accepted_last    [4];
+
+  // Read addresses and beats
+  localparam int   BASE_LAG = 16;
+
+  bit              requested_lines [logic [33:0]];
+  int              config_done_history [$];
+  int              read_floor       = 0;
+  bit              read_waiting     = 0;
+  logic [51:0]     read_address_of_id [16];
+  longint          read_first_by_config [int];
+  longint          read_last_by_config  [int];
+  logic [51:0]     watched_address  = '1;
+  longint          watched_beats    [$];
 
   function automatic int inflight_total();
     int total;
@@ -604,6 +618,7 @@ module corvus_sf_tb;
     configured_known     = 0;
     ready_seen_cycle = NEVER;
     closed_seen.delete();
+    read_waiting = 0;
     note_reset(now);
     core_resets++;
   endfunction
@@ -722,6 +737,8 @@ module corvus_sf_tb;
         fail($sformatf("cycle %0d: req%0d txn %h accepted twice in flight", now, p, txn));
       end
       inflight[p][txn] = request;
+      requested_lines[word[REQ_PA_LSB + 18 +: 34]] = 1;
+      accepted_last[p] = now;
       requests_seen++;
       if (hit_window_open) begin
         window_accepts[p]++;
@@ -729,6 +746,54 @@ module corvus_sf_tb;
       if (inflight[p].size() > inflight_most[p]) begin
         inflight_most[p] = inflight[p].size();
       end
+    end
+  endfunction
+
+  // Every read is at TABLE_BASE + PA[51:18] x 16 (Corvus-SF interface,
+  // section 7), whole: for a line that a request has asked for, and a base
+  // that the core may hold, from the configuration finished a little before
+  // the address was first presented to the newest one sent
+  function automatic void check_read_address(longint now);
+    logic [51:0] offset;
+    int          matched;
+    string       bases;
+    matched = -1;
+    for (int index = config_begun; index >= read_floor && matched < 0; index--) begin
+      offset = axi_araddr - configs[index].base;
+      if (offset[51:38] == '0 && offset[3:0] == '0 && requested_lines.exists(offset[37:4])) begin
+        matched = index;
+      end
+    end
+    if (matched < 0) begin
+      bases = "";
+      for (int index = read_floor; index <= config_begun; index++) begin
+        bases = {bases, $sformatf(" %h", configs[index].base)};
+      end
+      fail($sformatf("cycle %0d: AXI read address %h (ARID %0d) is not TABLE_BASE + line x 16 for a table base in force and a requested line; bases:%s",
+                     now, axi_araddr, axi_arid, bases));
+      return;
+    end
+    if (!read_first_by_config.exists(matched)) begin
+      read_first_by_config[matched] = now;
+    end
+    read_last_by_config[matched] = now;
+  endfunction
+
+  function automatic void monitor_reads(longint now);
+    config_done_history.push_back(config_done);
+    if (config_done_history.size() > BASE_LAG) begin
+      void'(config_done_history.pop_front());
+    end
+    if (axi_arvalid && !read_waiting) begin
+      read_floor = config_done_history[0];
+    end
+    if (axi_arvalid && axi_arready) begin
+      read_address_of_id[axi_arid] = axi_araddr;
+      check_read_address(now);
+    end
+    read_waiting = axi_arvalid && !axi_arready;
+    if (axi_rvalid && axi_rready && read_address_of_id[axi_rid] == watched_address) begin
+      watched_beats.push_back(now);
     end
   endfunction
 
@@ -817,6 +882,7 @@ module corvus_sf_tb;
       for (int p = 0; p < 4; p++) begin
         monitor_partition(p, now);
       end
+      monitor_reads(now);
       if (!configured_known && ready_seen_cycle != NEVER && now > ready_seen_cycle + 8) begin
         configured_known = 1;
       end
@@ -1423,6 +1489,11 @@ module corvus_sf_tb;
     request_lines(way_a_rest, 4'b0001, 0, READS_AGAIN, "first way after a table base change");
 
     drop_install_race();
+    // Run in a process of its own: the simulator compiles each process
+    // as one function, and the test body's is already large
+    fork
+      install_drop_sweep();
+    join
   endtask
 
   // A miss that chose its way before a retirement dropped its set, and is
@@ -1485,6 +1556,212 @@ module corvus_sf_tb;
       settle(20000);
       request_lines(single, 4'b0001, 0, READS_AGAIN,
                     $sformatf("line of a set dropped while a miss of the set sent %0d cycles after the release waited", span - 20 + round));
+    end
+  endtask
+
+  // An L2 install of a line that the L2 macros still hold from before a
+  // drop, met by the drop of a change in another group of L2 sets. Line L
+  // is dropped by a change of its granule SWEEP_GRANULE (upper half), then
+  // partition 0 misses on it and its read is held. A change of
+  // SWEEP_OTHER walks with every credit withheld. The read and the
+  // credits are let go with the round's spacing, and every partition then
+  // asks for every granule of L, whose verdicts must carry the new world.
+  localparam logic [39:0] SWEEP_GRANULE   = REGION_C + 40'h4_0028;
+  localparam logic [39:0] SWEEP_OTHER     = REGION_C + 40'h4_0200;
+  localparam int          SWEEP_DROP_LAST = 12;
+  localparam int          SWEEP_ATTEMPTS  = 3;
+  localparam int          SWEEP_ROUNDS_MOST = 64;
+  localparam int          SWEEP_MEMORY_AT = 40;
+
+  // Offsets are counted from the first beat of L's read data
+  task automatic install_drop_round(input int spacing, output longint credit_offset, output longint done_offset);
+    logic [33:0] line;
+    logic [15:0] tag;
+    logic [63:0] bits;
+    int          tracker;
+    int          id;
+    int          reads;
+    int          waited;
+    int          memory_at;
+    int          credit_at;
+    int          failures_before;
+    line          = SWEEP_GRANULE[39:6];
+    credit_offset = NEVER;
+    done_offset   = NEVER;
+
+    // L dropped, then missed by partition 0 with its read held
+    world_change(SWEEP_GRANULE, SWEEP_GRANULE, other_world(table_world(base_now(), SWEEP_GRANULE)), 0, 0);
+    memory_hold_line   = table_address(base_now(), SWEEP_GRANULE);
+    memory_hold_new    = 1'b1;
+    memory_hold_enable = 1'b1;
+    watched_address    = memory_hold_line;
+    watched_beats.delete();
+    reads = line_reads(line);
+    pa_list[0].push_back({line, 6'd0, 4'd0, 2'd0, 6'd0});
+    waited = 0;
+    while (line_reads(line) == reads && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (line_reads(line) == reads) begin
+      memory_hold_enable = 1'b0;
+      fail($sformatf("install sweep: partition 0's miss of line %h made no read", line));
+      return;
+    end
+
+    // The other change walks with every credit withheld
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_withhold[slice] = 1'b1;
+    end
+    tag = take_tag();
+    software_active++;
+    send_change(tag, SWEEP_OTHER, SWEEP_OTHER, table_world(base_now(), SWEEP_OTHER),
+                other_world(table_world(base_now(), SWEEP_OTHER)));
+    wait_allocated(tag, tracker);
+    if (tracker < 0) begin
+      software_active--;
+      fail("install sweep: the other change was not allocated");
+      return;
+    end
+    id = find_change(tag);
+    table_write_range(base_now(), SWEEP_OTHER, SWEEP_OTHER, changes[id].new_world);
+    release_fifo.push_back(release_word(tag, tracker));
+    waited = 0;
+    while (changes[id].issued_cycle == NEVER && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+
+    // Read and credits let go, spacing cycles apart. The read goes at a
+    // fixed step, so that a change of spacing moves only the credits.
+    memory_at = SWEEP_MEMORY_AT;
+    credit_at = SWEEP_MEMORY_AT + spacing;
+    if (credit_at < 0) begin
+      credit_at = 0;
+    end
+    for (int step = 0; step <= memory_at || step <= credit_at; step++) begin
+      if (step == memory_at) begin
+        memory_hold_enable = 1'b0;
+      end
+      if (step == credit_at) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          slice_withhold[slice] = 1'b0;
+        end
+      end
+      @(posedge clk);
+    end
+    wait_done(tag);
+    software_active--;
+    settle(20000);
+    if (watched_beats.size() == 0 || changes[id].done_cycle == NEVER) begin
+      fail($sformatf("install sweep: no read data of line %h, or the other change not done", line));
+      return;
+    end
+    credit_offset = changes[id].credited_cycle - watched_beats[0];
+    done_offset   = changes[id].done_cycle - watched_beats[0];
+
+    // Every granule of L on every partition
+    failures_before = failures;
+    for (int p = 0; p < 4; p++) begin
+      for (int slot = 0; slot < 64; slot++) begin
+        bits = random64();
+        pa_list[p].push_back({line, 6'(slot), bits[3:0], 2'(p), bits[9:4]});
+      end
+    end
+    settle(20000);
+    if (failures != failures_before) begin
+      fail($sformatf("install sweep: granules of line %h after its change to world %0d, with the last credit of a change in another L2 group %0d cycles after the line's read data: wrong verdicts (above)",
+                     line, table_world(base_now(), SWEEP_GRANULE), credit_offset));
+    end
+  endtask
+
+  // The drop falls after the other change's last credit and before its
+  // done (Corvus-SF interface, section 5.2, step 5), at a fixed distance
+  // from that credit. Round 0 leaves L alone in way 0 of its L2 sets and
+  // measures the spacing. The last credit is then placed at every offset
+  // from 1 - span to SWEEP_DROP_LAST - 1 from the beat, span being the
+  // credit-to-done distance, so that wherever the drop sits in that span it
+  // meets every cycle from the beat to SWEEP_DROP_LAST cycles after it. The
+  // L2 install of the line lies in those cycles. The read data comes only
+  // in cycles with axi_rready high, so a round whose credit lands off its
+  // target is run again with the spacing corrected.
+  task automatic install_drop_sweep();
+    longint credit_offset;
+    longint done_offset;
+    longint base_offset;
+    longint span;
+    longint first;
+    longint last;
+    longint target;
+    bit     calibrated;
+    int     attempt;
+    int     correction;
+    int     missing;
+    bit     covered [longint];
+    memory_latency_min = 4;
+    memory_latency_max = 4;
+    memory_reorder     = 1'b0;
+    readiness(READY_HIGH, 100);
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_mode[slice]     = CREDIT_HELD;
+      slice_withhold[slice] = 1'b0;
+    end
+    calibrated = 0;
+    base_offset = 0;
+    span       = 0;
+    first      = 0;
+    last       = -1;
+    target     = 0;
+    attempt    = 0;
+    correction = 0;
+
+    // One call site only: each call of a task that waits is expanded in
+    // the simulator's code, and this one is large.
+    for (int round = 0; round < SWEEP_ROUNDS_MOST && (!calibrated || target <= last); round++) begin
+      install_drop_round(calibrated ? int'(target - base_offset) + correction : 0, credit_offset, done_offset);
+      if (credit_offset == NEVER) begin
+        break;
+      end
+      if (!calibrated) begin
+        calibrated  = 1;
+        base_offset = credit_offset;
+        span        = done_offset - credit_offset;
+        first       = 1 - span;
+        last        = SWEEP_DROP_LAST - 1;
+        target      = first;
+      end else begin
+        if (done_offset - credit_offset != span) begin
+          fail($sformatf("install sweep: done came %0d cycles after the last credit, %0d in the first round",
+                         done_offset - credit_offset, span));
+        end
+        covered[credit_offset] = 1;
+        correction += int'(target - credit_offset);
+        attempt++;
+        if (covered.exists(target) || attempt == SWEEP_ATTEMPTS) begin
+          attempt = 0;
+          target++;
+          while (target <= last && covered.exists(target)) begin
+            target++;
+          end
+        end
+      end
+    end
+
+    missing = calibrated ? 0 : 1;
+    for (longint offset = first; offset <= last; offset++) begin
+      if (!covered.exists(offset)) begin
+        missing++;
+      end
+    end
+    $display("note: install sweep: last credit at %0d offsets from %0d to %0d cycles after the read data, done %0d cycles after it",
+             covered.size(), first, last, span);
+    if (missing > 0) begin
+      fail($sformatf("install sweep: the last credit missed %0d of the offsets %0d to %0d from the line's read data", missing, first, last));
+    end
+    watched_address = '1;
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_mode[slice] = CREDIT_FULL;
     end
   endtask
 
@@ -1865,6 +2142,11 @@ module corvus_sf_tb;
       fail("the line of a stale fill was not read again after its change was done");
     end
     stale_fill_sweep();
+    // Run in a process of its own: the simulator compiles each process
+    // as one function, and the test body's is already large
+    fork
+      shared_line_reads();
+    join
   endtask
 
   // A stale fill released at each offset from the credits that let its
@@ -1923,6 +2205,66 @@ module corvus_sf_tb;
     end
     for (int slice = 0; slice < 4; slice++) begin
       slice_mode[slice] = CREDIT_FULL;
+    end
+  endtask
+
+  // Misses of several partitions to one table line share a single memory
+  // read (Corvus-SF specification, section 1.2). Partitions 1 and 2 miss on
+  // a line in the same cycle with nothing else in flight, and partitions 0
+  // and 3 miss on it once it is installed. Then all four partitions miss on
+  // fresh lines, a few cycles apart.
+  localparam logic [33:0] SHARED_LINES  = REGION_C[39:6] + 34'h100;
+  localparam int          SHARED_TRIALS = 8;
+  localparam int          SHARED_SKEW   = 4;
+
+  task automatic shared_line_reads();
+    logic [33:0] line;
+    logic [33:0] single [$];
+    int          start [4];
+    int          reads;
+    memory_latency_min = 20;
+    memory_latency_max = 20;
+    memory_reorder     = 1'b0;
+    readiness(READY_HIGH, 100);
+    quiesce(20000);
+
+    // Two partitions in one cycle
+    line  = SHARED_LINES;
+    reads = line_reads(line);
+    pa_list[1].push_back({line, 6'd3, 4'd0, 2'd1, 6'd0});
+    pa_list[2].push_back({line, 6'd44, 4'd0, 2'd2, 6'd0});
+    settle(20000);
+    if (accepted_last[1] == NEVER || accepted_last[1] != accepted_last[2]) begin
+      fail($sformatf("shared line: the misses of partitions 1 and 2 were accepted in cycles %0d and %0d, not in one cycle",
+                     accepted_last[1], accepted_last[2]));
+    end
+    if (line_reads(line) - reads != 1) begin
+      fail($sformatf("shared line: misses of line %h from partitions 1 and 2 in one cycle made %0d reads, expected one",
+                     line, line_reads(line) - reads));
+    end
+    single.push_back(line);
+    request_lines(single, 4'b1001, 0, READS_NONE, "shared line: misses of partitions 0 and 3 after the line was installed");
+
+    // Four partitions, a few cycles apart
+    for (int trial = 0; trial < SHARED_TRIALS; trial++) begin
+      line  = SHARED_LINES + 34'(1 + trial);
+      reads = line_reads(line);
+      for (int p = 0; p < 4; p++) begin
+        start[p] = random_range(0, SHARED_SKEW);
+      end
+      for (int step = 0; step <= SHARED_SKEW; step++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (start[p] == step) begin
+            pa_list[p].push_back({line, 6'(random_below(64)), 4'd0, 2'(p), 6'd0});
+          end
+        end
+        @(posedge clk);
+      end
+      settle(20000);
+      if (line_reads(line) - reads != 1) begin
+        fail($sformatf("shared line: misses of line %h from partitions 0 to 3, sent in steps %0d %0d %0d %0d, made %0d reads, expected one",
+                       line, start[0], start[1], start[2], start[3], line_reads(line) - reads));
+      end
     end
   endtask
 
@@ -2182,6 +2524,15 @@ module corvus_sf_tb;
     ring_write_config(REG_CONTROL, 32'd1);
     wait_cycles(800);
 
+    // Run in a process of its own: the simulator compiles each process
+    // as one function, and the test body's is already large
+    fork
+      base_write_reads();
+    join
+    set_window(0, REGION_A, REGION_A + 40'd2047);
+    readiness(READY_RANDOM, 85);
+    traffic(70, 30, 50, 10, 10);
+
     // Core reset while misses are outstanding, with a command in the first cycle after it
     memory_latency_min = 150;
     memory_latency_max = 300;
@@ -2197,6 +2548,65 @@ module corvus_sf_tb;
     wait_configured();
     wait_cycles(1500);
     quiesce(100000);
+  endtask
+
+  // Table base writes while reads queue for the address path. Every
+  // request misses, and TABLE_BASE_LO (three writes in four) or
+  // TABLE_BASE_HI is written again and again. The two TABLE_BASE_LO values
+  // differ in bits 31 to 28 and in bits 27 to 4, so that an address with
+  // bits 51 to 28 of one base and 27 to 4 of the other matches no base in
+  // the read address monitor. A write has met the reads when the last read
+  // with the old base and the first with the new one are at most
+  // BASE_WRITE_GAP cycles apart: about two reads of the address path and
+  // the refill of the L2 pipeline after the clear.
+  localparam int          BASE_WRITES      = 80;
+  localparam int          BASE_WRITES_MET  = 60;
+  localparam int          BASE_WRITE_GAP   = 12;
+  localparam logic [31:0] BASE_LOW  [2]    = '{32'h3C5A_9E70, 32'hC1A3_6180};
+  localparam logic [19:0] BASE_HIGH [2]    = '{20'h0_0C4B, 20'h0_9F21};
+
+  task automatic base_write_reads();
+    logic [51:0] restore;
+    int          old_config;
+    int          new_config;
+    int          met;
+    int          low_writes;
+    int          high_writes;
+    restore            = base_now();
+    memory_latency_min = 20;
+    memory_latency_max = 60;
+    memory_reorder     = 1'b1;
+    set_window(0, REGION_A, REGION_A + 40'h3FF_FFFF);
+    readiness(READY_HIGH, 100);
+    traffic(100, 0, 100, 0, 0);
+    wait_cycles(200);
+    met         = 0;
+    low_writes  = 0;
+    high_writes = 0;
+    for (int write = 0; write < BASE_WRITES; write++) begin
+      old_config = config_begun;
+      if (write % 4 == 3) begin
+        ring_write_config(REG_TABLE_BASE_HI, {12'd0, BASE_HIGH[high_writes % 2]});
+        high_writes++;
+      end else begin
+        ring_write_config(REG_TABLE_BASE_LO, BASE_LOW[low_writes % 2]);
+        low_writes++;
+      end
+      new_config = config_begun;
+      wait_cycles(random_range(10, 30));
+      if (read_last_by_config.exists(old_config) && read_first_by_config.exists(new_config)
+          && read_first_by_config[new_config] - read_last_by_config[old_config] <= BASE_WRITE_GAP) begin
+        met++;
+      end
+    end
+    $display("note: %0d of %0d table base writes met reads with both bases", met, BASE_WRITES);
+    if (met < BASE_WRITES_MET) begin
+      fail($sformatf("table base writes: only %0d of %0d had reads with the old and the new base within %0d cycles",
+                     met, BASE_WRITES, BASE_WRITE_GAP));
+    end
+    traffic_off();
+    quiesce(50000);
+    configure(restore, 1'b1);
   endtask
 
   // Ranges at both ends of the address space and a table that wraps
@@ -2530,6 +2940,7 @@ module corvus_sf_tb;
       pulse_taken[p]      = 0;
       watch_line[p]       = '1;
       watch_cycle[p]      = NEVER;
+      accepted_last[p]    = NEVER;
       for (int source = 0; source < SOURCES; source++) begin
         weight[p][source] = 0;
       end
