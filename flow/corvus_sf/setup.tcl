@@ -43,11 +43,14 @@ set design_macro_halo   1.08
 # layer, three register-tree nets ran round u_part0 by 160 to 210 um (run
 # top_route_02). Across the partitions, 30% of M2 and 10% of M4 and M6
 # held back left 336 overflowing gcells at the crossing, and 20%, 5% and
-# 5% left none.
+# 5% left none. The one-read-per-line compare of the second-level cache
+# added about 1,900 cells, and the west arm then carried 379 overflowing
+# gcells on M6 with 5% held back; with 15% of M2 and none of M4 and M6
+# held back the same clock-tree database routed globally with none.
 set design_signal_layers M2-M7
 set design_global_layers M2-M8
 set design_clock_layers  M5-M7
-set design_layer_adjustments {M2 0.20 M3 0.30 M4 0.05 M5 0.15 M6 0.05 M7 0.15 M8 1.00}
+set design_layer_adjustments {M2 0.15 M3 0.30 M4 0.00 M5 0.15 M6 0.00 M7 0.15 M8 1.00}
 set design_overflow_limit    20
 set design_congestion_passes 30
 
