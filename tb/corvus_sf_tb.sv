@@ -1905,6 +1905,114 @@ module corvus_sf_tb;
     return passed || changes[id].issued_cycle != NEVER;
   endfunction
 
+  // Four verdicts held on every partition, in the verdict stage, the output
+  // register and both skid entries, while a change over some of their
+  // granules retires. Each must leave with the new world (Corvus-SF
+  // interface, section 6.2). The lines are cached beforehand and no line is
+  // read again, so all four were looked up before the drop. The four must
+  // leave in the four cycles after verdict_ready rises, which shows that
+  // they were all held, since the verdict stage holds no more (Corvus-SF
+  // interface, section 3.2).
+  localparam int HELD_VERDICTS = 4;
+
+  task automatic held_retirement();
+    logic [3:0]  inside_masks [4];
+    logic [39:0] first;
+    logic [39:0] last;
+    logic [39:0] granule;
+    logic [51:0] held_pa [4][HELD_VERDICTS];
+    logic [33:0] line;
+    logic [1:0]  new_world;
+    logic [15:0] tag;
+    int          tracker;
+    int          reads;
+    longint      opened [4];
+    longint      taken [4][$];
+    inside_masks = '{4'b0100, 4'b1010, 4'b0111, 4'b1101};
+    quiesce(20000);
+    readiness(READY_HIGH, 100);
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_mode[slice] = CREDIT_FULL;
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      first     = REGION_C + 40'(round * 256);
+      last      = first + 40'd3;
+      line      = first[39:6];
+      new_world = 2'(random_range(1, 3));
+      for (int p = 0; p < 4; p++) begin
+        for (int index = 0; index < HELD_VERDICTS; index++) begin
+          granule           = inside_masks[round][index] ? first + 40'(index) : last + 40'(8 + index);
+          held_pa[p][index] = {granule, 4'(index), 2'(p), 6'd0};
+          pa_list[p].push_back(held_pa[p][index]);
+        end
+      end
+      settle(20000);
+      reads = line_reads(line);
+
+      // Change allocated, then four requests held on each partition
+      tag = take_tag();
+      software_active++;
+      send_change(tag, first, last, table_world(base_now(), first), new_world);
+      wait_allocated(tag, tracker);
+      if (tracker < 0) begin
+        fail("held verdicts at retirement: the change was not allocated");
+        software_active--;
+        return;
+      end
+      readiness(READY_LOW, 0);
+      wait_cycles(2);
+      for (int p = 0; p < 4; p++) begin
+        for (int index = 0; index < HELD_VERDICTS; index++) begin
+          pa_list[p].push_back(held_pa[p][index]);
+        end
+      end
+      wait_cycles(40);
+      for (int p = 0; p < 4; p++) begin
+        if (presented[p] || pa_list[p].size() != 0 || inflight[p].size() != HELD_VERDICTS || !verdict_valid[p]) begin
+          fail($sformatf("held verdicts at retirement, round %0d: partition %0d holds %0d requests, verdict_valid %b",
+                         round, p, inflight[p].size(), verdict_valid[p]));
+        end
+      end
+
+      // Retirement with every verdict held
+      table_write_range(base_now(), first, last, new_world);
+      release_fifo.push_back(release_word(tag, tracker));
+      wait_done(tag);
+      software_active--;
+      wait_cycles(4);
+      if (line_reads(line) != reads) begin
+        fail($sformatf("held verdicts at retirement, round %0d: table line %h read again while its requests were held",
+                       round, line));
+      end
+
+      // Four transfers in the first four cycles after opening
+      for (int p = 0; p < 4; p++) begin
+        opened[p] = NEVER;
+        taken[p].delete();
+      end
+      readiness(READY_HIGH, 100);
+      for (int step = 0; step < 3 * HELD_VERDICTS; step++) begin
+        @(posedge clk);
+        for (int p = 0; p < 4; p++) begin
+          if (verdict_ready[p] && opened[p] == NEVER) begin
+            opened[p] = cycle;
+          end
+          if (verdict_valid[p] && verdict_ready[p]) begin
+            taken[p].push_back(cycle - opened[p]);
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (taken[p].size() != HELD_VERDICTS || taken[p][HELD_VERDICTS - 1] != HELD_VERDICTS - 1) begin
+          fail($sformatf("held verdicts at retirement, round %0d: partition %0d transferred %0d verdicts in the %0d cycles after verdict_ready rose, not %0d in the first %0d",
+                         round, p, taken[p].size(), 3 * HELD_VERDICTS, HELD_VERDICTS, HELD_VERDICTS));
+        end
+      end
+      quiesce(20000);
+    end
+  endtask
+
   // Verdicts near the moving pointer, held across the pointer and across
   // retirement, with lines at both ends of each range cached beforehand
   task automatic test_pointer();
@@ -1982,6 +2090,9 @@ module corvus_sf_tb;
       software_active--;
       quiesce(100000);
     end
+    fork
+      held_retirement();
+    join
   endtask
 
   // Slow, bursty and withheld credits; done waits for the last credits
@@ -2340,6 +2451,62 @@ module corvus_sf_tb;
   endtask
 
   // Hazard queue filled while fills are stalled, requests every cycle
+  // Lines A and then B fill both ways of 16 L1 sets of partition 2, one
+  // line at a time, and A hits, so B is the least recently used line of
+  // each set. With the reads held, misses of C in the 16 sets are all
+  // outstanding together. Each C must replace B, and A must still hit
+  // (Corvus-SF interface, section 3.2).
+  task automatic concurrent_victims();
+    logic [33:0] way_a [$];
+    logic [33:0] way_b [$];
+    logic [33:0] way_c [$];
+    logic [33:0] single [$];
+    longint      reads_before;
+    quiesce(50000);
+    readiness(READY_HIGH, 100);
+    memory_latency_min     = 4;
+    memory_latency_max     = 12;
+    memory_reorder         = 1'b0;
+    memory_arready_percent = 100;
+    for (int set = 0; set < HAZARD_DEPTH; set++) begin
+      way_a.push_back(L1_LINES + 34'(set));
+      way_b.push_back(L1_LINES + 34'(256 + set));
+      way_c.push_back(L1_LINES + 34'(512 + set));
+    end
+
+    // Filter disabled and enabled again, so that every set starts empty
+    ring_write_config(REG_CONTROL, 32'd0);
+    wait_cycles(20);
+    ring_write_config(REG_CONTROL, 32'd1);
+    foreach (way_a[index]) begin
+      single.delete();
+      single.push_back(way_a[index]);
+      request_lines(single, 4'b0100, 0, READS_ANY, "");
+    end
+    foreach (way_b[index]) begin
+      single.delete();
+      single.push_back(way_b[index]);
+      request_lines(single, 4'b0100, 0, READS_ANY, "");
+    end
+    request_lines(way_a, 4'b0100, 1, READS_NONE, "A after A and B filled one at a time");
+
+    // Every miss of C outstanding at once
+    memory_hold_all = 1'b1;
+    reads_before    = u_memory.read_count;
+    foreach (way_c[index]) begin
+      pa_list[2].push_back({way_c[index], 10'(index), 2'd2, 6'd0});
+    end
+    wait_cycles(300);
+    if (u_memory.read_count - reads_before != HAZARD_DEPTH) begin
+      fail($sformatf("concurrent victims: %0d reads of %0d misses of partition 2 outstanding together",
+                     u_memory.read_count - reads_before, HAZARD_DEPTH));
+    end
+    memory_hold_all = 1'b0;
+    settle(20000);
+    request_lines(way_a, 4'b0100, 1, READS_NONE, "A after C replaced the least recently used way with 16 misses outstanding");
+    request_lines(way_c, 4'b0100, 1, READS_NONE, "C after its fill with 16 misses outstanding");
+  endtask
+
   task automatic test_hazard();
     logic [51:0] line_address;
     int          reads;
@@ -2440,6 +2607,9 @@ module corvus_sf_tb;
     wait_cycles(3000);
     wait_software(100000);
     quiesce(100000);
+    fork
+      concurrent_victims();
+    join
   endtask
 
   // Each reset alone in mid-traffic, a configuration write in mid-traffic
