@@ -18,6 +18,7 @@ module corvus_l2_cache
   // Table reader
   input  logic                                 id_available,
   input  logic [3:0]                           free_id,
+  output logic                                 reserve_load,
   output logic                                 reserve_valid,
   output logic [3:0]                           reserve_id,
   output logic [1:0]                           reserve_part,
@@ -222,6 +223,7 @@ module corvus_l2_cache
   end
 
   assign miss_pop      = lookup_taken ? (4'd1 << access_part_q) : 4'd0;
+  assign reserve_load  = (access_kind_q == SLOT_LOOKUP_LOW);
   assign reserve_valid = lookup_taken;
   assign reserve_id    = access_id_q;
   assign reserve_part  = access_part_q;

@@ -384,6 +384,7 @@ module corvus_sf
   logic [3:0]                            miss_pop;
   logic                                  id_available;
   logic [3:0]                            free_id;
+  logic                                  reserve_load;
   logic                                  reserve_valid;
   logic [3:0]                            reserve_id;
   logic [1:0]                            reserve_part;
@@ -473,6 +474,7 @@ module corvus_sf
     .miss_pop           (miss_pop),
     .id_available       (id_available),
     .free_id            (free_id),
+    .reserve_load       (reserve_load),
     .reserve_valid      (reserve_valid),
     .reserve_id         (reserve_id),
     .reserve_part       (reserve_part),
@@ -514,6 +516,7 @@ module corvus_sf
     .invalidate         (invalidate),
     .id_available       (id_available),
     .free_id            (free_id),
+    .reserve_load       (reserve_load),
     .reserve_valid      (reserve_valid),
     .reserve_id         (reserve_id),
     .reserve_part       (reserve_part),

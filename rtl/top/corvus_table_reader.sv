@@ -15,6 +15,7 @@ module corvus_table_reader
   // Read identifiers
   output logic                       id_available,
   output logic [3:0]                 free_id,
+  input  logic                       reserve_load,
   input  logic                       reserve_valid,
   input  logic [3:0]                 reserve_id,
   input  logic [1:0]                 reserve_part,
@@ -97,6 +98,12 @@ module corvus_table_reader
 
   // A read whose lookup started before a drop or clear is stale: its data may
   // predate the drop, or its address the new table base.
+  //
+  // A lookup loads its entry's registers and clears its stale bit in its
+  // first slot, whether or not its line check then cancels it
+  // (reserve_load), since a free entry's registers and stale bit are read
+  // by nothing. Only the busy bit waits for the line check (reserve_valid),
+  // which keeps the compare off the clock gates' enables.
   always_ff @(posedge clk) begin
     if (reset) begin
       busy_q    <= '0;
@@ -105,16 +112,15 @@ module corvus_table_reader
     end else begin
       for (int r = 0; r < READS; r++) begin
         if (reserve_valid && reserve_id == 4'(r)) begin
-          busy_q[r]  <= 1'b1;
+          busy_q[r] <= 1'b1;
+        end else if ((hit_release_valid && hit_release_id == 4'(r))
+                     || (beat_take_q && beat_id_q == 4'(r))) begin
+          busy_q[r] <= 1'b0;
+        end
+        if (reserve_load && reserve_id == 4'(r)) begin
           stale_q[r] <= 1'b0;
-        end else begin
-          if ((hit_release_valid && hit_release_id == 4'(r))
-              || (beat_take_q && beat_id_q == 4'(r))) begin
-            busy_q[r] <= 1'b0;
-          end
-          if (invalidate) begin
-            stale_q[r] <= 1'b1;
-          end
+        end else if (invalidate) begin
+          stale_q[r] <= 1'b1;
         end
         if (read_request_valid && read_request_id == 4'(r)) begin
           request_q[r] <= 1'b1;
@@ -130,7 +136,7 @@ module corvus_table_reader
 
     corvus_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reserve_valid && reserve_id == 4'(r)),
+      .enable      (reserve_load && reserve_id == 4'(r)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
