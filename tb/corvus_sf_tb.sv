@@ -582,6 +582,8 @@ module corvus_sf_tb;
   logic [46:0]     watch_line       [4];
   longint          watch_cycle      [4];
   longint          accepted_last    [4];
+  bit              verdict_logging  [4];
+  longint          verdict_log      [4][logic [33:0]];
 
   // Read addresses and beats
   localparam int   BASE_LAG = 16;
@@ -709,6 +711,10 @@ module corvus_sf_tb;
     verdict_previous[p] = verdict_data[p];
     if (verdict_valid[p] && verdict_ready[p]) begin
       verdict_records.push_back('{p, verdict_data[p], now});
+      txn = int'(verdict_data[p][VER_TXN_LSB +: 12]);
+      if (verdict_logging[p] && inflight[p].exists(txn)) begin
+        verdict_log[p][inflight[p][txn].pa[51:18]] = now;
+      end
       if (now == ready_pulse[p]) begin
         pulse_taken[p] = 1;
         pulse_word[p]  = verdict_data[p];
@@ -2507,6 +2513,121 @@ module corvus_sf_tb;
     request_lines(way_c, 4'b0100, 1, READS_NONE, "C after its fill with 16 misses outstanding");
   endtask
 
+  // Fills of two table lines of one L1 set reach partition 1 in consecutive
+  // cycles: the L2 hit fill of line A next to the AXI4 beat of line B. The
+  // second fill is received while the first is installed, so it must take
+  // the other way and carry the first one's tag in its tag word. The read
+  // of B is held, and released at a swept offset from the request of A.
+  // Fills are not seen at the ports. A first trial, with B released long
+  // after A is answered, gives the cycles from A's request to its verdict
+  // and from B's beat to its verdict. Each fill wakes its request at one
+  // latency, so in a later trial the fills were one cycle apart when those
+  // two predicted verdict cycles are. A and B must then both hit
+  // (Corvus-SF interface, section 3.2).
+  localparam logic [33:0] ADJACENT_A          = L1_LINES + 34'(256 * 32);
+  localparam logic [33:0] ADJACENT_B          = L1_LINES + 34'(256 * 33);
+  localparam int          ADJACENT_SET        = 8'h80;
+  localparam int          ADJACENT_ALONE      = 60;
+  localparam int          ADJACENT_OFFSETS    = 16;
+  localparam int          ADJACENT_MET        = 2;
+
+  // Lines A and B of set ADJACENT_SET + trial, with the read of B released
+  // offset cycles after A is sent. Returns A's request-to-verdict cycles and
+  // B's beat-to-verdict cycles.
+  task automatic adjacent_trial(input int trial, input int offset, output longint a_latency, output longint b_latency);
+    logic [33:0] line_a;
+    logic [33:0] line_b;
+    logic [33:0] single [$];
+    int          reads;
+    int          waited;
+    line_a = ADJACENT_A + 34'(ADJACENT_SET + trial);
+    line_b = ADJACENT_B + 34'(ADJACENT_SET + trial);
+    a_latency = NEVER;
+    b_latency = NEVER;
+
+    // A into the L2 through partition 0
+    single.push_back(line_a);
+    request_lines(single, 4'b0001, 0, READS_ANY, "");
+
+    // Read of B held
+    memory_hold_line   = table_address(base_now(), {line_b, 6'd0});
+    memory_hold_enable = 1'b1;
+    memory_hold_new    = 1'b1;
+    watched_address    = memory_hold_line;
+    watched_beats.delete();
+    reads = line_reads(line_b);
+    pa_list[1].push_back({line_b, 10'(trial), 2'd1, 6'd0});
+    waited = 0;
+    while (line_reads(line_b) == reads && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    memory_hold_new = 1'b0;
+
+    // A misses in the L1 and hits in the L2, B released
+    verdict_log[1].delete();
+    verdict_logging[1] = 1;
+    pa_list[1].push_back({line_a, 10'(trial), 2'd1, 6'd0});
+    wait_cycles(offset);
+    memory_hold_enable = 1'b0;
+    settle(20000);
+    verdict_logging[1] = 0;
+    watched_address    = '1;
+    if (watched_beats.size() != 1 || !verdict_log[1].exists(line_a) || !verdict_log[1].exists(line_b)) begin
+      fail($sformatf("adjacent fills: %0d beats of line %h and verdicts of %0d of lines %h and %h on partition 1",
+                     watched_beats.size(), line_b, verdict_log[1].size(), line_a, line_b));
+      return;
+    end
+    a_latency = verdict_log[1][line_a] - accepted_last[1];
+    b_latency = verdict_log[1][line_b] - watched_beats[0];
+  endtask
+
+  task automatic adjacent_fills();
+    logic [33:0] both [$];
+    longint      a_alone;
+    longint      b_alone;
+    longint      a_latency;
+    longint      b_latency;
+    longint      distance;
+    int          met;
+    quiesce(50000);
+    readiness(READY_HIGH, 100);
+    memory_latency_min     = 4;
+    memory_latency_max     = 4;
+    memory_reorder         = 1'b0;
+    memory_arready_percent = 100;
+
+    // Each fill alone
+    adjacent_trial(0, ADJACENT_ALONE, a_alone, b_alone);
+    $display("note: adjacent fills: alone, %0d cycles from request of A and %0d from beat of B to verdict",
+             a_alone, b_alone);
+
+    met = 0;
+    for (int offset = 0; offset < ADJACENT_OFFSETS; offset++) begin
+      adjacent_trial(1 + offset, offset, a_latency, b_latency);
+      if (a_latency == NEVER) begin
+        continue;
+      end
+      distance = (watched_beats[0] + b_alone) - (accepted_last[1] + a_alone);
+      if (distance == 1 || distance == -1) begin
+        met++;
+      end
+      $display("note: adjacent fills: release offset %0d, fill of B %0d cycles after fill of A", offset, distance);
+    end
+    if (met < ADJACENT_MET) begin
+      fail($sformatf("adjacent fills: fills one cycle apart in %0d of %0d trials, expected at least %0d",
+                     met, ADJACENT_OFFSETS, ADJACENT_MET));
+    end
+
+    // Both lines of every set hit, with no read
+    for (int trial = 0; trial <= ADJACENT_OFFSETS; trial++) begin
+      both.push_back(ADJACENT_A + 34'(ADJACENT_SET + trial));
+      both.push_back(ADJACENT_B + 34'(ADJACENT_SET + trial));
+    end
+    request_lines(both, 4'b0010, 1, READS_NONE, "A and B after their fills reached partition 1 back to back");
+    request_lines(both, 4'b0010, 1, READS_NONE, "A and B hit again");
+  endtask
+
   task automatic test_hazard();
     logic [51:0] line_address;
     int          reads;
@@ -2609,6 +2730,9 @@ module corvus_sf_tb;
     quiesce(100000);
     fork
       concurrent_victims();
+    join
+    fork
+      adjacent_fills();
     join
   endtask
 
@@ -3111,6 +3235,7 @@ module corvus_sf_tb;
       watch_line[p]       = '1;
       watch_cycle[p]      = NEVER;
       accepted_last[p]    = NEVER;
+      verdict_logging[p]  = 0;
       for (int source = 0; source < SOURCES; source++) begin
         weight[p][source] = 0;
       end
