@@ -205,7 +205,7 @@ module corvus_l2_cache
 
   always_comb begin
     case (access_kind_q)
-      SLOT_LOOKUP_LOW:        next_kind = line_held ? SLOT_IDLE : SLOT_LOOKUP_HIGH;
+      SLOT_LOOKUP_LOW:        next_kind = slot_t'(line_held ? SLOT_IDLE : SLOT_LOOKUP_HIGH);
       SLOT_INSTALL_READ_LOW:  next_kind = SLOT_INSTALL_READ_HIGH;
       SLOT_INSTALL_READ_HIGH: next_kind = SLOT_INSTALL_WAIT;
       SLOT_INSTALL_WAIT:      next_kind = SLOT_INSTALL_WRITE_LOW;
