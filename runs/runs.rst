@@ -146,3 +146,14 @@ the stage that measures them.
      - 0
      - 28,925 and 30,612
      - 54.2%, 79.4% of the channels
+   * - top_route_04
+     - c3aba0a
+     - corvus_part and corvus_sf
+     - partition rebuilt to GDS and views, whole sign-off (PASS, figures of part_eco_01); top global route 407 overflow at the old margins, 0 at 15%/0%/0%, detailed route stopped after ten passes (1,667 violations)
+     - +1.7 partition (sign-off); -12.3 top (global route)
+     - 
+     - +4.1 partition (FF, sign-off); -20.4 top (FF, global route)
+     - 0 (top, after commit 78fe7a6)
+     - 1,667 (top, stopped)
+     - 28,925 and 32,993 (top at global route)
+     - 54.2%, 79.7% of the channels (top at the clock tree)

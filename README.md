@@ -18,56 +18,63 @@ power straps.
 
 ## Status
 
-Both levels are **SIGNOFF PASS** in their whole `signoff` runs, and every
-one of the project's own checks passes (runs make_signoff_02 and, from a
-clean checkout, make_signoff_03); nothing is
-listed in `signoff/pending`. The RTL of both levels and the testbench are
-complete, and the bench, coverage, mutants and gate-level runs pass.
-The partition is routed to GDS with its abstract and three timing views,
-and its whole `signoff` run is **SIGNOFF PASS** (runs part_eco_01 and
-make_signoff_02), after a scripted ECO on the routed database that mended
-setup and hold on the spine-input pin registers.
+The top's RTL changed after the last sign-off of both levels, so the top
+is **not signed off** on its current RTL.
 
-The top is routed to GDS on the partition's views (run top_route_03),
-with a scripted ECO on the routed database that takes out the delay
-buffers of clock branches that came out late, levels the partition tree
-against the top's flops, holds the paths that leave a partition or an
-input port to 20 ps of hold on the views, and mends slew; the final stage
-gives the ECO's delay cells over the slew limit their SLVT flavour and a
-data path short of hold its RVT flavour. Its whole `signoff` run, with
-`--record`, is **SIGNOFF PASS** (run make_signoff_02): setup +34.8 ps at
-SS, hold +2.4 ps at FF, clock skew 58.1 ps, port skew 18.4 ps, IR drop
-1.74% and no DRC marker in the windows drawn.
+- Partition (`corvus_part`): RTL unchanged since commit f4f9ba9. Rebuilt
+  from an empty results folder in run top_route_04 and **SIGNOFF PASS**
+  in its whole `signoff` run, with the figures of runs part_eco_01 and
+  make_signoff_03.
+- Top (`corvus_sf`): commit c3aba0a repaired three faults of the top's
+  RTL (an L2 install stopped by an unrelated drop left a way valid over
+  old data; several partitions' misses of one line made one read each; a
+  read queued across a table-base write could take its address from two
+  bases), each with a bench check that fails on the RTL before it.
+  Commit 670a4a9 took the new line compare off the read entries' clock
+  gates, a -12.3 ps setup path at global route. The bench, coverage and
+  mutants pass on that RTL at both levels (bench of commit ceaa204). In run top_route_04 the top was synthesized,
+  placed and routed globally with no overflow after the global router's
+  margins were reduced (commit 78fe7a6), but its detailed route did not
+  converge (1,667 violations after ten passes) and was stopped. No routed
+  database, GDS, sign-off, flat timing, IR or scan-shift result exists yet
+  for the top on this RTL; these stay open.
+- The top figures in the table below, and runs make_signoff_02 and
+  make_signoff_03, are of the top's earlier RTL (commit f4f9ba9). They no
+  longer describe the current design and are kept as the last measured
+  reference.
 
-Flat timing through both levels (`make check-flat-timing`) passes setup
-and hold at both corners (hold +1.6 ps at FF) and its skew over every
-flop is 84.3 ps at SS (run make_signoff_02).
+The top's ECO stage (`flow/corvus_sf/eco.tcl`: late clock branches,
+partition-tree levelling, hold, slew) and final stage (threshold swaps for
+slew and hold) are stages of the flow, not patches: they last ran in run
+make_signoff_03 (commits 13f0c6f and 9552a50, top RTL f4f9ba9). Whether
+the new layout still needs each of their fixes is known only once it is
+routed.
 
-`make signoff` rebuilds both levels from a clean checkout: run
-make_signoff_03 started from an empty results folder in a fresh clone, on
-15 cores, built both levels from the RTL to GDS and views, ran the whole
-`signoff` at each level (both SIGNOFF PASS) and passed all 13 of its
-checks in 3 hours 47 minutes. Its figures and both layout pictures equal
-those of runs part_eco_01 and make_signoff_02, which had reused a results
-folder: at a fixed thread count the flow repeats.
+Every setup and hold figure of both levels, and the flat timing, rest on
+SRAM macros that have a typical view only, derated by 10% (Corvus-SF
+specification, section 3): they are estimates.
 
-The bench's surviving mutants (partition 20 and 95, top 12, 91 and 110)
-are explained one by one in `doc/mutants.rst`: by reasoning from the RTL
-(no tool proved it), two cannot be reached, and three change an output
-only within what the interface allows.
+The bench's surviving mutants are explained one by one in
+`doc/mutants.rst`.
 
 ### RTL freeze
 
-The RTL is frozen at commit f4f9ba9. Both levels were placed, routed and
-signed off from it, and every fix since the freeze was made in the flow.
-From freeze on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message, and CI runs coverage as well
-as the bench and mutants.
+The partition's RTL is frozen at commit f4f9ba9. The top's RTL changed
+after that freeze, at commits c3aba0a and 670a4a9, for the faults and the
+timing path named above, and at 937cd16, a cast that the four-state reset
+test needed; each reason is given in its commit message. It is frozen
+again at 937cd16 for the next layout. From freeze on, an RTL change needs
+a reason from a report, a review or a failing test, named in its commit
+message, and CI runs coverage as well as the bench and mutants.
 
 ## Targets and results
 
 Each figure below names the run that made it. Slack is at SS (0.63 V,
 100 C) with 5% OCV and the specification's uncertainty; hold is at FF.
+Slack, hold and flat-timing figures are estimates (typical-only macro
+views, derated by 10%). Figures of the top and of both levels together
+(cells, flat timing, insertion, skew, IR, top channels and SLVT) are of
+the top's RTL of commit f4f9ba9, before the repairs of commit c3aba0a.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -84,8 +91,8 @@ Each figure below names the run that made it. Slack is at SS (0.63 V,
 | Skew over every flop | at most 100 ps | 84.3 ps at SS and 70.6 ps at FF through both levels | make_signoff_02 and make_signoff_03, make check-flat-timing |
 | Setup and hold through both levels, flat | met | +34.8 ps setup at SS, +1.6 ps hold at FF | make_signoff_02 and make_signoff_03, make check-flat-timing |
 | Static IR drop per rail | at most 3% | partition 0.32% VDD and 0.35% VSS, top 1.74% and 1.72%, 2.06% and 2.07% summed | part_eco_01, make_signoff_02 and make_signoff_03 sign-off |
-| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.82% and 99.75% | part_eco_01, make_signoff_02 and make_signoff_03 sign-off |
-| Mutants | signoff's bars | partition 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20), with the drops test; partition 26 of 30 before it; survivors explained in `doc/mutants.rst` | coverage and mutants runs at both levels on commit f4f9ba9's RTL; part_eco_01, make_signoff_02 and make_signoff_03 sign-off |
+| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.82% and 99.75%, with the bench of commit ceaa204 on the RTL of commit 670a4a9 | coverage runs of top_route_04 |
+| Mutants | signoff's bars | partition 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20), with the bench of commit ceaa204 on the RTL of commit 670a4a9; survivors explained in `doc/mutants.rst` | mutants runs of top_route_04 |
 
 ## Tools
 
