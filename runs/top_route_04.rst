@@ -28,8 +28,9 @@ RTL of either commit around the partition. Stage times: placement 124 s, clock t
 global route 208 s, detailed route 3,004 s, ECO 2,564 s, final 74 s.
 
 The bench, coverage and mutants were run again at both levels on the
-final RTL and bench of this run (RTL of commit 670a4a9, bench of commit
-ceaa204), ``signoff run --only lock,design,bench,coverage,mutants``:
+final RTL and bench of this run (RTL of commit 937cd16, bench of commit
+ceaa204), ``signoff run --only lock,design,bench,coverage,mutants``; the
+same runs on the RTL of commit 670a4a9 gave the same figures:
 
 ==============================  ==================  ==================
 Figure                          corvus_part         corvus_sf

@@ -32,7 +32,8 @@ is **not signed off** on its current RTL.
   bases), each with a bench check that fails on the RTL before it.
   Commit 670a4a9 took the new line compare off the read entries' clock
   gates, a -12.3 ps setup path at global route. The bench, coverage and
-  mutants pass on that RTL at both levels (bench of commit ceaa204). In run top_route_04 the top was synthesized,
+  mutants pass at both levels on the RTL of commit 937cd16 (bench of
+  commit ceaa204). In run top_route_04 the top was synthesized,
   placed and routed globally with no overflow after the global router's
   margins were reduced (commit 78fe7a6), but its detailed route did not
   converge (1,667 violations after ten passes) and was stopped. No routed
@@ -91,8 +92,8 @@ the top's RTL of commit f4f9ba9, before the repairs of commit c3aba0a.
 | Skew over every flop | at most 100 ps | 84.3 ps at SS and 70.6 ps at FF through both levels | make_signoff_02 and make_signoff_03, make check-flat-timing |
 | Setup and hold through both levels, flat | met | +34.8 ps setup at SS, +1.6 ps hold at FF | make_signoff_02 and make_signoff_03, make check-flat-timing |
 | Static IR drop per rail | at most 3% | partition 0.32% VDD and 0.35% VSS, top 1.74% and 1.72%, 2.06% and 2.07% summed | part_eco_01, make_signoff_02 and make_signoff_03 sign-off |
-| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.82% and 99.75%, with the bench of commit ceaa204 on the RTL of commit 670a4a9 | coverage runs of top_route_04 |
-| Mutants | signoff's bars | partition 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20), with the bench of commit ceaa204 on the RTL of commit 670a4a9; survivors explained in `doc/mutants.rst` | mutants runs of top_route_04 |
+| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.82% and 99.75%, with the bench of commit ceaa204 on the RTL of commit 937cd16 | coverage runs of top_route_04 |
+| Mutants | signoff's bars | partition 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20), with the bench of commit ceaa204 on the RTL of commit 937cd16; survivors explained in `doc/mutants.rst` | mutants runs of top_route_04 |
 
 ## Tools
 
