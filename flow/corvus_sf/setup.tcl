@@ -44,9 +44,10 @@ set design_macro_halo   1.08
 # top_route_02). Across the partitions, 30% of M2 and 10% of M4 and M6
 # held back left 336 overflowing gcells at the crossing, and 20%, 5% and
 # 5% left none. The one-read-per-line compare of the second-level cache
-# added about 1,900 cells, and the west arm then carried 379 overflowing
-# gcells on M6 with 5% held back; with 15% of M2 and none of M4 and M6
-# held back the same clock-tree database routed globally with none.
+# added about 1,300 synthesized cells, and the west arm then carried 379
+# overflowing gcells on M6 with 5% held back; with 15% of M2 and none of
+# M4 and M6 held back the same clock-tree database routed globally with
+# none (run top_route_04).
 set design_signal_layers M2-M7
 set design_global_layers M2-M8
 set design_clock_layers  M5-M7
