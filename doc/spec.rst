@@ -544,8 +544,10 @@ clock mesh tap lands. A trunk on M6 and M7 carries it to the crossing of
 the spine, about 280 um of route. From the crossing a balanced split
 reaches the clock pin of each partition at the middle of its east edge. The
 four branches are of equal length, about 84 um, because the pins lie
-symmetrically about the crossing. The top's own registers are balanced to
-the partitions' registers.
+symmetrically about the crossing. The top's own register tree has its root
+near the crossing, and a second trunk along the same path feeds it from
+the corner, so that the routed feed does not run round a partition. The
+top's own registers are balanced to the partitions' registers.
 
 The insertion from the corner to any flip-flop is at most 595 ps, and the
 skew over all flip-flops is at most 100 ps, so that the verdicts meet the

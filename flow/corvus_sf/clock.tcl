@@ -99,15 +99,16 @@ proc balance_partition_tree {corner part_root window buffer {parasitics placemen
 
 # A chain of buffers at the given points (um) from the root's output, each
 # driving the next over one stretch of the trunk; returns the last net.
-proc build_clock_trunk {root points master_name} {
+# The buffers and nets are named clkbuf_NAME_i and clknet_NAME_i.
+proc build_clock_trunk {root points master_name {name trunk}} {
   set block  [flow_block]
   set master [[ord::get_db] findMaster $master_name]
   set net    [[$root findITerm Y] getNet]
   set index  0
   foreach point $points {
     lassign $point x y
-    set buffer [odb::dbInst_create $block $master clkbuf_trunk_$index]
-    set next   [odb::dbNet_create $block clknet_trunk_$index]
+    set buffer [odb::dbInst_create $block $master clkbuf_${name}_$index]
+    set next   [odb::dbNet_create $block clknet_${name}_$index]
     $next setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $next

@@ -100,6 +100,57 @@ for {set step 1} {$step < $steps} {incr step} {
 }
 set trunk_net [build_clock_trunk $part_root $trunk $design_clock_root]
 
+# The register tree's root stands near the crossing, and the tree builder
+# fed it from the port by a straight line of wire buffers across u_part2,
+# where no layer runs east and west. Routed round the partition, one
+# stretch of that feed was about 300 um long: 148 ps and a 442 ps slew on
+# global-route parasitics, which made every flop of the top about 110 ps
+# later than the tree was built for (run top_route_05). The feed is built
+# again along the partition trunk's path, from a root buffer of its own
+# beside the port, so that both trees reach the crossing over the same
+# channels; its last buffer drives the cells that the wire buffers fed.
+set feed_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getInst] ne $part_root && ![$iterm isOutputSignal]} {
+    lappend feed_loads $iterm
+  }
+}
+set feed_wires {}
+while {[llength $feed_loads] == 1 && [string match wire* [[[lindex $feed_loads 0] getInst] getName]]} {
+  set wire [[lindex $feed_loads 0] getInst]
+  lappend feed_wires $wire
+  set feed_loads [lsearch -all -inline -not -exact [[[$wire findITerm Y] getNet] getITerms] \
+    [$wire findITerm Y]]
+}
+if {![llength $feed_loads]} {
+  utl::error FLW 46 "clock feed: no register tree behind the port"
+}
+foreach iterm $feed_loads {
+  $iterm disconnect
+}
+foreach wire $feed_wires {
+  set net [[$wire findITerm Y] getNet]
+  odb::dbInst_destroy $wire
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+set feed_root [odb::dbInst_create $block $root_cell clkbuf_feed]
+[$feed_root findITerm A] connect $port_net
+set feed_net [odb::dbNet_create $block clk_feed]
+$feed_net setSigType CLOCK
+[$feed_root findITerm Y] connect $feed_net
+flow_connect_supplies $feed_root
+$feed_root setLocation [expr {[$core xMin] + [flow_um 1.0]}] [$core yMin]
+$feed_root setPlacementStatus PLACED
+set feed_net [build_clock_trunk $feed_root [concat $trunk [list [list $west_x $crossing_y]]] \
+  $design_clock_root feed]
+foreach iterm $feed_loads {
+  $iterm connect $feed_net
+}
+utl::info FLW 47 "register tree feed: [llength $feed_wires] wire buffers replaced by\
+  [expr {[llength $trunk] + 1}] trunk buffers to [llength $feed_loads] tree cells"
+
 set pin_of [dict create]
 foreach iterm $partition_pins {
   dict set pin_of [[$iterm getInst] getName] $iterm

@@ -56,9 +56,28 @@ utl::info FLW 30 "[llength $through_cells] cells between [llength $through_ports
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# The horizontal arm west of the column carries the AXI4 read data to the
+# second-level cache; filled to the density of the rest, it overflows on
+# M6. A partial blockage holds its cells to design_west_arm_density percent
+# of its area through global placement only, and is removed before the
+# cells are legalized.
+set arm ""
+if {$design_west_arm_density < 100} {
+  set west  [[[flow_block] findInst u_part0] getBBox]
+  set south [[[flow_block] findInst u_part2] getBBox]
+  set arm [odb::dbBlockage_create [flow_block] [[[flow_block] getCoreArea] xMin] [$south yMax] \
+    [$west xMax] [$west yMin]]
+  $arm setMaxDensity $design_west_arm_density
+  utl::info FLW 31 [format "west arm open to cells at %d%% through global placement" \
+    $design_west_arm_density]
+}
+
 global_placement -timing_driven -routability_driven \
   -density $design_place_density
 
+if {$arm ne ""} {
+  odb::dbBlockage_destroy $arm
+}
 foreach name $through_cells {
   [[flow_block] findInst $name] setPlacementStatus PLACED
 }

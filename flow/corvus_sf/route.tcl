@@ -7,7 +7,7 @@ flow_read_constraints flow/corvus_sf/flow.sdc
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Signals stay on M2 to M7; M1 serves pin access only.
+# Signals stay on M2 to M8 (setup.tcl); M1 serves pin access only.
 set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \

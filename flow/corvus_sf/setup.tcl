@@ -35,30 +35,37 @@ set design_macro_halo   1.08
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Clock nets stay on M5 to M7, above the crowded horizontal tracks of the
-# arm. The global router takes M7 over a partition as blocked while M7 is
-# its top layer, since the partition obstructs M6 below it. It therefore
-# routes up to M8 with no capacity there, so that vertical wires can cross
-# the partitions on M7 while M8 stays power only. With M7 as its top
-# layer, three register-tree nets ran round u_part0 by 160 to 210 um (run
-# top_route_02). Across the partitions, 30% of M2 and 10% of M4 and M6
-# held back left 336 overflowing gcells at the crossing, and 20%, 5% and
-# 5% left none. The one-read-per-line compare of the second-level cache
-# added about 1,300 synthesized cells, and the west arm then carried 379
-# overflowing gcells on M6 with 5% held back; with 15% of M2 and none of
-# M4 and M6 held back the same clock-tree database routed globally with
-# none (run top_route_04).
-set design_signal_layers M2-M7
+# The partitions obstruct M1 to M6, so over them only M7 (vertical) and
+# M8 (horizontal) are free, and every horizontal top wire otherwise runs
+# in a 12 um channel. The global router takes the top layer of its range
+# as blocked over a partition, since the partition obstructs the layer
+# below it; its range therefore ends at M8. Signals and clocks both route
+# up to M8: with M8 held for power, clock nets from the column to the west
+# edge channel ran round u_part0 through the west arm, and the top's flops
+# were clocked 498 to 758 ps at SS on global-route parasitics; with half of
+# M8's free tracks open they were clocked 517 to 631 ps, and with a quarter
+# 557 to 803 ps (run top_route_05). The one-read-per-line compare of the
+# second-level cache added about 1,300 synthesized cells; the west arm then
+# carried 379 overflowing gcells on M6 with 5% held back, and with 15% of
+# M2 and none of M4 and M6 held back the global route leaves no overflow
+# (runs top_route_04 and top_route_05).
+set design_signal_layers M2-M8
 set design_global_layers M2-M8
-set design_clock_layers  M5-M7
-set design_layer_adjustments {M2 0.15 M3 0.30 M4 0.00 M5 0.15 M6 0.00 M7 0.15 M8 1.00}
+set design_clock_layers  M5-M8
+set design_layer_adjustments {M2 0.15 M3 0.30 M4 0.00 M5 0.15 M6 0.00 M7 0.15 M8 0.50}
 set design_overflow_limit    20
 set design_congestion_passes 30
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# The west arm's cells, filled to the density of the rest, left its
+# detailed route with 1,667 violations after ten passes (run top_route_04);
+# held to 70% of its area through global placement (place.tcl), the arm
+# keeps the register tree within 12 ps of an open arm at the clock-tree
+# stage, where 50% made it about 100 ps later and 60% about 75 ps later.
 set design_place_density 0.60
+set design_west_arm_density 70
 
 # ----------------------------------------------------------------------------
 # Timing corners
