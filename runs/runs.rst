@@ -157,3 +157,14 @@ the stage that measures them.
      - 1,667 (top, stopped)
      - 28,925 and 32,993 (top at global route)
      - 54.2%, 79.7% of the channels (top at the clock tree)
+   * - top_route_05
+     - 937cd16
+     - corvus_sf
+     - west arm at 70% in global placement, register tree feed trunk, M8 open to the global router (commit 25e60cf); global route 0 overflow; detailed route at 7 violations after 28 passes, not finished
+     - -1.9 (global route)
+     - -1.9
+     - -78.0 (FF, global route, one scan path)
+     - 0
+     - 7 (router, unfinished)
+     - 32,246 (global route)
+     - 79.6% of the channels (global route)

@@ -63,7 +63,7 @@ set design_congestion_passes 30
 # detailed route with 1,667 violations after ten passes (run top_route_04);
 # held to 70% of its area through global placement (place.tcl), the arm
 # keeps the register tree within 12 ps of an open arm at the clock-tree
-# stage, where 50% made it about 100 ps later and 60% about 75 ps later.
+# stage, where 50% made it about 100 ps later and 60% about 90 ps later.
 set design_place_density 0.60
 set design_west_arm_density 70
 

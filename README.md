@@ -33,12 +33,16 @@ is **not signed off** on its current RTL.
   Commit 670a4a9 took the new line compare off the read entries' clock
   gates, a -12.3 ps setup path at global route. The bench, coverage and
   mutants pass at both levels on the RTL of commit 937cd16 (bench of
-  commit ceaa204). In run top_route_04 the top was synthesized,
-  placed and routed globally with no overflow after the global router's
-  margins were reduced (commit 78fe7a6), but its detailed route did not
-  converge (1,667 violations after ten passes) and was stopped. No routed
-  database, GDS, sign-off, flat timing, IR or scan-shift result exists yet
-  for the top on this RTL; these stay open.
+  commit ceaa204). In run top_route_04 the top's detailed route did
+  not converge (1,667 violations after ten passes). Commit 25e60cf holds
+  the west arm to 70% of its area in global placement, feeds the register
+  tree by a trunk of its own, and opens M8 to signals and clocks; in run
+  top_route_05 the global route left no overflow (setup -1.9 ps at SS
+  after repair) and the detailed route reached 7 violations, where it
+  stood for seven passes, unfinished. No routed database, GDS, sign-off,
+  flat timing, IR or scan-shift result exists yet for the top on this
+  RTL; these stay open. Clock insertion at global route (top flops up to
+  630.5 ps at SS with the port's driving cell) is close to the limit.
 - The top figures in the table below, and runs make_signoff_02 and
   make_signoff_03, are of the top's earlier RTL (commit f4f9ba9). They no
   longer describe the current design and are kept as the last measured
