@@ -421,8 +421,10 @@ internal event, meet on one address or resource is given below.
        installed and answers no request. The requests waiting for it
        repeat the lookup, and miss again if the line is not present.
    * - A fill with an AXI4 error
-     - Not installed. Every request waiting for it gets a fault verdict.
-       The next request to the line misses again.
+     - Not installed. Every request waiting for it gets a fault verdict,
+       except one whose granule a tracker covers that retires before the
+       request leaves the hazard queue: that request repeats its lookup
+       after the drop. The next request to the line misses again.
    * - A change overlapping an allocated tracker
      - Waits at the head of the command queue until that tracker retires.
    * - A release behind a waiting change

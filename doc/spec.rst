@@ -244,7 +244,10 @@ the input register fills, and req_ready falls.
 
 A request to a line whose fill is outstanding joins the queue and starts no
 second read. When a fill has been written, the requests waiting for it
-repeat their lookup. The tag and data macros are single-port. A fill write
+repeat their lookup. A fill with an error marks its waiting requests for a
+fault verdict, but a retirement whose range covers such a request, before
+it leaves the queue, makes it repeat its lookup instead, since that fill
+was read before the drop. The tag and data macros are single-port. A fill write
 takes the port first, then a repeated lookup, then the request at the head
 of the two-entry input register, and req_ready falls only when that
 register pair is full. The rate of one lookup per cycle therefore holds

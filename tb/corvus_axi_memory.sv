@@ -55,6 +55,8 @@ module corvus_axi_memory
   logic [63:0] random_state;
   bit          seeded           = 0;
   int          reads_of_line [logic [51:0]];
+  bit          fail_next [logic [51:0]];
+  int          failed_reads_of_line [logic [51:0]];
 
   initial begin
     axi_arready = 1'b0;
@@ -83,6 +85,11 @@ module corvus_axi_memory
     return reads.size();
   endfunction
 
+  // The next read of this address returns SLVERR, and later reads OKAY
+  function automatic void fail_next_read(logic [51:0] address);
+    fail_next[address] = 1;
+  endfunction
+
   // Read address channel
   task automatic take_address();
     read_t read;
@@ -103,6 +110,15 @@ module corvus_axi_memory
         read.resp = 2'b10;
       end else begin
         read.last = 1'b0;
+      end
+    end
+    if (fail_next.exists(axi_araddr)) begin
+      fail_next.delete(axi_araddr);
+      read.resp = 2'b10;
+      if (failed_reads_of_line.exists(axi_araddr)) begin
+        failed_reads_of_line[axi_araddr]++;
+      end else begin
+        failed_reads_of_line[axi_araddr] = 1;
       end
     end
     read.due  = cycle + latency_min + random_below(latency_max - latency_min + 1);

@@ -291,6 +291,7 @@ module corvus_sf_tb;
   bit          presented       [4];
   logic [95:0] presented_word  [4];
   bit          txn_busy        [4][int];
+  int          fixed_world     [4];
   logic [11:0] next_txn        [4];
   int          pointer_change  = -1;
   logic [51:0] hit_lines [$];
@@ -407,7 +408,7 @@ module corvus_sf_tb;
     word                          = '0;
     word[REQ_PA_LSB +: 52]        = pa;
     word[REQ_OP_LSB +: 2]         = {1'b0, bits[0]};
-    word[REQ_WORLD_LSB +: 2]      = bits[2:1];
+    word[REQ_WORLD_LSB +: 2]      = fixed_world[p] >= 0 ? 2'(fixed_world[p]) : bits[2:1];
     word[REQ_TXN_LSB +: 12]       = next_txn[p];
     word[REQ_SOURCE_LSB +: 12]    = bits[15:4];
     word[95:80]                   = bits[31:16];
@@ -2628,6 +2629,187 @@ module corvus_sf_tb;
     request_lines(both, 4'b0010, 1, READS_NONE, "A and B hit again");
   endtask
 
+  // A read error taken before a retirement's drop, by a request that still
+  // waits for its lookup. On partition p, a change of granule G (one
+  // non-secure granule of line X, to root) is allocated, and a root request
+  // for G misses and waits in the hazard queue while its read of X is held.
+  // Six hits of line H behind it fill the verdict stage, the output register,
+  // the skid and the input register, with verdict_ready low, so G cannot
+  // repeat its lookup. The read of X then returns SLVERR, and the change is
+  // written, released and done before verdict_ready rises. The fault rests
+  // on a read requested before the drop, so G must leave with fault = 0 and
+  // either the tracker's new world with tracker = 1 or the table's world from
+  // a second read of X (Corvus-SF interface, sections 3.1 and 6.2).
+  localparam logic [33:0] FAULT_LINES = 34'h0_3000_0000;
+  localparam int          FAULT_HITS  = 6;
+  localparam int          FAULT_HELD  = FAULT_HITS + 1;
+  localparam int          FAULT_WAIT  = 400;
+
+  task automatic fault_at_retirement();
+    logic [33:0] line_x;
+    logic [33:0] line_h;
+    logic [33:0] single [$];
+    logic [51:0] address;
+    logic [39:0] granule;
+    logic [15:0] tag;
+    logic [31:0] verdict;
+    logic [1:0]  world;
+    int          tracker;
+    int          id;
+    int          txn;
+    int          reads;
+    int          waited;
+    bit          found;
+    bit          held;
+    longint      accepted;
+    longint      beat;
+    longint      answered;
+    quiesce(20000);
+    readiness(READY_HIGH, 100);
+    memory_latency_min     = 4;
+    memory_latency_max     = 12;
+    memory_reorder         = 1'b0;
+    memory_arready_percent = 100;
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_mode[slice]     = CREDIT_FULL;
+      slice_withhold[slice] = 1'b0;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      line_x  = FAULT_LINES + 34'(16 * p);
+      line_h  = line_x + 34'd1;
+      address = table_address(base_now(), {line_x, 6'd0});
+
+      // A non-secure granule of X, which no cache holds
+      found = 0;
+      for (int slot = 0; slot < 64 && !found; slot++) begin
+        granule = {line_x, 6'(slot)};
+        found   = table_world(base_now(), granule) == WORLD_NONSECURE;
+      end
+      if (!found || line_reads(line_x) != 0) begin
+        fail($sformatf("fault at retirement, partition %0d: line %h has no non-secure granule or was read before", p, line_x));
+        return;
+      end
+
+      // H cached in partition p
+      single.delete();
+      single.push_back(line_h);
+      request_lines(single, 4'(1 << p), 0, READS_ANY, "");
+
+      // Change of G allocated and not released
+      tag = take_tag();
+      software_active++;
+      send_change(tag, granule, granule, WORLD_NONSECURE, WORLD_ROOT);
+      wait_allocated(tag, tracker);
+      if (tracker < 0) begin
+        software_active--;
+        fail($sformatf("fault at retirement, partition %0d: the change of granule %h was not allocated", p, granule));
+        return;
+      end
+      id = find_change(tag);
+      wait_cycles(2);
+
+      // G, then six hits of H, with verdict_ready low and the read of X held
+      memory_hold_line   = address;
+      memory_hold_new    = 1'b1;
+      memory_hold_enable = 1'b1;
+      u_memory.fail_next_read(address);
+      watched_address = address;
+      watched_beats.delete();
+      reads          = line_reads(line_x);
+      ready_mode[p]  = READY_LOW;
+      fixed_world[p] = int'(WORLD_ROOT);
+      pa_list[p].push_back({granule, 4'd0, 2'(p), 6'd0});
+      for (int index = 0; index < FAULT_HITS; index++) begin
+        pa_list[p].push_back({line_h, 6'(index), 4'(index), 2'(p), 6'd0});
+      end
+      waited = 0;
+      held   = 0;
+      while (!held && waited < FAULT_WAIT) begin
+        @(posedge clk);
+        waited++;
+        held = line_reads(line_x) == reads + 1 && pa_list[p].size() == 0 && !presented[p]
+               && inflight[p].size() == FAULT_HELD && verdict_valid[p] && !req_ready[p];
+      end
+      wait_cycles(8);
+      held &= !req_ready[p] && inflight[p].size() == FAULT_HELD;
+      txn = -1;
+      foreach (inflight[p][index]) begin
+        if (inflight[p][index].pa[51:12] == granule) begin
+          txn = index;
+        end
+      end
+      if (!held || txn < 0) begin
+        memory_hold_enable = 1'b0;
+        ready_mode[p]      = READY_HIGH;
+        fixed_world[p]     = -1;
+        fail($sformatf("fault at retirement, partition %0d: %0d reads of line %h, %0d requests in flight, req_ready %b; G not held behind %0d hits",
+                       p, line_reads(line_x) - reads, line_x, inflight[p].size(), req_ready[p], FAULT_HITS));
+        return;
+      end
+
+      // Read of X answered with SLVERR while G waits
+      memory_hold_enable = 1'b0;
+      waited = 0;
+      while (watched_beats.size() == 0 && waited < FAULT_WAIT) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(20);
+      if (watched_beats.size() != 1 || !u_memory.failed_reads_of_line.exists(address)
+          || req_ready[p] || inflight[p].size() != FAULT_HELD) begin
+        fail($sformatf("fault at retirement, partition %0d: %0d beats of line %h, SLVERR %0d, %0d requests in flight, req_ready %b",
+                       p, watched_beats.size(), line_x,
+                       u_memory.failed_reads_of_line.exists(address) ? u_memory.failed_reads_of_line[address] : 0,
+                       inflight[p].size(), req_ready[p]));
+      end
+      beat            = watched_beats.size() > 0 ? watched_beats[0] : NEVER;
+      watched_address = '1;
+
+      // Table written, change released and done, verdicts still held
+      table_write_range(base_now(), granule, granule, WORLD_ROOT);
+      release_fifo.push_back(release_word(tag, tracker));
+      wait_done(tag);
+      software_active--;
+      wait_cycles(4);
+      if (changes[id].done_cycle == NEVER || !inflight[p].exists(txn) || line_reads(line_x) != reads + 1) begin
+        fail($sformatf("fault at retirement, partition %0d: change done %b, G in flight %b, %0d reads of line %h before verdict_ready rose",
+                       p, changes[id].done_cycle != NEVER, inflight[p].exists(txn), line_reads(line_x) - reads, line_x));
+      end
+
+      // G's verdict after verdict_ready rises
+      accepted      = inflight[p].exists(txn) ? inflight[p][txn].accepted_cycle : NEVER;
+      ready_mode[p] = READY_HIGH;
+      found  = 0;
+      waited = 0;
+      while (!found && waited < FAULT_WAIT) begin
+        @(posedge clk);
+        waited++;
+        if (verdict_valid[p] && verdict_ready[p] && int'(verdict_data[p][VER_TXN_LSB +: 12]) == txn) begin
+          found    = 1;
+          verdict  = verdict_data[p];
+          answered = cycle;
+        end
+      end
+      fixed_world[p] = -1;
+      if (!found) begin
+        fail($sformatf("fault at retirement, partition %0d: no verdict for granule %h within %0d cycles of verdict_ready rising",
+                       p, granule, FAULT_WAIT));
+        return;
+      end
+      $display("note: fault at retirement, partition %0d: request in cycle %0d, SLVERR beat %0d, release %0d, done %0d, verdict %0d",
+               p, accepted, beat, changes[id].released_cycle, changes[id].done_cycle, answered);
+      settle(20000);
+      world = verdict[VER_WORLD_LSB +: 2];
+      if (verdict[VER_FAULT_BIT] || !verdict[VER_ALLOW_BIT] || world != WORLD_ROOT
+          || (!verdict[VER_TRACKER_BIT] && line_reads(line_x) != reads + 2)) begin
+        fail($sformatf("fault at retirement, partition %0d: verdict %h for granule %h has world %0d allow %0d tracker %0d fault %0d after tracker %0d retired, with %0d reads of line %h; a request still waiting for its lookup at retirement takes the new world %0d with tracker = 1 or repeats the lookup, since a fault may rest only on a read requested after the drop (Corvus-SF interface, sections 3.1 and 6.2)",
+                       p, verdict, granule, world, verdict[VER_ALLOW_BIT], verdict[VER_TRACKER_BIT], verdict[VER_FAULT_BIT],
+                       tracker, line_reads(line_x) - reads, line_x, WORLD_ROOT));
+      end
+    end
+  endtask
+
   task automatic test_hazard();
     logic [51:0] line_address;
     int          reads;
@@ -2733,6 +2915,9 @@ module corvus_sf_tb;
     join
     fork
       adjacent_fills();
+    join
+    fork
+      fault_at_retirement();
     join
   endtask
 
@@ -3225,6 +3410,7 @@ module corvus_sf_tb;
       presented_word[p]  = '0;
       next_txn[p]        = 12'(p * 512);
       hit_position[p]    = 0;
+      fixed_world[p]     = -1;
       window_accepts[p]  = 0;
       inflight_most[p]   = 0;
       verdict_held[p]    = 0;

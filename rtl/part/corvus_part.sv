@@ -107,6 +107,8 @@ module corvus_part
   logic [GRANULE_BITS-1:0]                   load_last;
   logic [NUM_TRACKERS-1:0]                   retire_select;
   logic [1:0]                                retire_world;
+  logic [GRANULE_BITS-1:0]                   retire_first;
+  logic [GRANULE_BITS-1:0]                   retire_last;
   logic                                      drop_valid;
   logic [SET_BITS-1:0]                       drop_low;
   logic [SET_BITS-1:0]                       drop_high;
@@ -209,6 +211,8 @@ module corvus_part
     .load_last            (load_last),
     .retire_select        (retire_select),
     .retire_world         (retire_world),
+    .retire_first         (retire_first),
+    .retire_last          (retire_last),
     .drop_valid           (drop_valid),
     .drop_low             (drop_low),
     .drop_high            (drop_high),
@@ -332,6 +336,9 @@ module corvus_part
     .wake_valid      (wake_valid),
     .wake_tag        (wake_tag),
     .wake_fault      (wake_fault),
+    .retire_valid    (|retire_select),
+    .retire_first    (retire_first),
+    .retire_last     (retire_last),
     .replay_pop      (replay_pop),
     .replay_valid    (replay_valid),
     .replay_fault    (replay_fault),

@@ -226,6 +226,7 @@ module corvus_part_lookup
   logic [MISS_TAG_BITS-1:0] known_tag;
   logic [MISS_TAG_BITS-1:0] wait_tag;
   logic                     woken;
+  logic                     retire_covered;
   slot_t                    wait_state;
 
   assign waiting   = joined | (stage_l_kind == KIND_WAIT);
@@ -233,10 +234,15 @@ module corvus_part_lookup
   assign wait_tag  = waiting ? known_tag : free_tag;
   assign woken     = wake_valid & waiting & (wake_tag == known_tag);
 
+  // A fill that fails in the cycle of a retirement covering the request
+  // does not answer it: the request repeats its lookup, as in the hazard
+  // queue.
+  assign retire_covered = |(retire_select & stage_l_follow.in_range);
+
   always_comb begin
     if (!woken) begin
       wait_state = SLOT_WAIT;
-    end else if (wake_fault) begin
+    end else if (wake_fault & ~retire_covered) begin
       wait_state = SLOT_FAULT;
     end else begin
       wait_state = SLOT_READY;

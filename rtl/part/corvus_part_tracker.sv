@@ -39,6 +39,8 @@ module corvus_part_tracker
   // Retirement in progress, one-hot by tracker
   output logic [NUM_TRACKERS-1:0]                    retire_select,
   output logic [1:0]                                 retire_world,
+  output logic [GRANULE_BITS-1:0]                    retire_first,
+  output logic [GRANULE_BITS-1:0]                    retire_last,
 
   // Drop of the retired range, one cycle later
   output logic                                       drop_valid,
@@ -160,11 +162,15 @@ module corvus_part_tracker
 
   always_comb begin
     retire_world = '0;
+    retire_first = '0;
+    retire_last  = '0;
     retire_low   = '0;
     retire_high  = '0;
     retire_all   = 1'b0;
     for (int t = 0; t < NUM_TRACKERS; t++) begin
       retire_world = retire_world | ({2{retire_select[t]}} & new_world[t]);
+      retire_first = retire_first | ({GRANULE_BITS{retire_select[t]}} & first[t]);
+      retire_last  = retire_last | ({GRANULE_BITS{retire_select[t]}} & last[t]);
       retire_low   = retire_low | ({SET_BITS{retire_select[t]}} & set_low[t]);
       retire_high  = retire_high | ({SET_BITS{retire_select[t]}} & set_high[t]);
       retire_all   = retire_all | (retire_select[t] & all_sets[t]);
