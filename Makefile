@@ -68,13 +68,15 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# The partition is built to GDS and views and signed off first, since the
-# top is placed on its views and its levels check reads that run. Every
-# step runs, and a miss listed in signoff/pending counts as open.
+# The partition is built to GDS and views while the top is laid out on the
+# partition's early views up to its detailed route. The partition is then
+# signed off, since the top's levels check reads that run, and the top's
+# ECO and final stages run on the final views. Every step runs, and a miss
+# listed in signoff/pending counts as open.
 signoff:
 	@rm -f build/checks/summary
 	@status=0; \
-	$(CHECK) part_build $(MAKE) part-final part-views || status=1; \
+	$(CHECK) part_build_top_route $(MAKE) -j2 part-final part-views top-route || status=1; \
 	$(CHECK) signoff_corvus_part signoff run signoff/corvus_part.toml \
 	  --out build/signoff/corvus_part -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECK) top_build $(MAKE) top-final || status=1; \

@@ -13,7 +13,7 @@ YOSYS_VERSION     = $(shell yosys -V)
 OPENROAD_VERSION  = $(shell openroad -version)
 
 .PHONY: kit check-kit-withdrawn part-synth part-floorplan part-pdn part-place part-scan
-.PHONY: part-cts part-grt part-route part-eco part-final part-views part-early part-signoff part-clean
+.PHONY: part-cts part-grt part-route part-eco part-final part-views part-early-views part-early part-signoff part-clean
 .PHONY: $(FLOW_FORCE)
 
 # ----------------------------------------------------------------------------
@@ -162,6 +162,26 @@ $(PART)/corvus_part_%.lib: $(PART_VIEW_INPUTS)
 	  openroad -no_splash -exit flow/lib/views.tcl
 
 $(PART)/corvus_part.lef: $(PART)/corvus_part_SS.lib
+
+# Early views, from the global-route database on placement parasitics: the
+# top is laid out on them up to its detailed route while the partition is
+# routed, and its ECO and final stages read the final views. The early
+# abstract must equal the final one (top.mk checks it).
+PART_EARLY_VIEWS := $(PART)/early/corvus_part.lef \
+                    $(foreach corner,SS FF,$(PART)/early/corvus_part_$(corner).lib)
+PART_EARLY_INPUTS := $(PART)/grt.odb flow/lib/views.tcl flow/lib/common.tcl \
+                     flow/corvus_part/views.sdc flow/corvus_part/constraints.sdc \
+                     $(PART_COMMON)
+
+part-early-views: $(PART_EARLY_VIEWS)
+
+$(PART)/early/corvus_part_%.lib: $(PART_EARLY_INPUTS)
+	@mkdir -p $(PART)/early
+	$(FLOW_RUN) $(PART)/logs/early_views_$*.log \
+	  env $(PART_ENV) CORNER=$* EARLY=1 ABSTRACT=$(if $(filter SS,$*),1,0) \
+	  openroad -no_splash -exit flow/lib/views.tcl
+
+$(PART)/early/corvus_part.lef: $(PART)/early/corvus_part_SS.lib
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -13,9 +13,21 @@ source flow/kit/asap7.tcl
 source flow/lib/common.tcl
 source flow/$block/setup.tcl
 
+# The early views (EARLY=1) come from the global-route database on
+# placement parasitics, into the folder early, so that the top can be laid
+# out while the partition is routed. The final views come from the final
+# database and its extracted parasitics.
+set early [expr {[info exists ::env(EARLY)] && $::env(EARLY)}]
 flow_read_libraries [list $corner] $design_vts $design_macros
-read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+if {$early} {
+  read_db $build_dir/grt.odb
+  set view_dir $build_dir/early
+  file mkdir $view_dir
+} else {
+  read_db $build_dir/final.odb
+  read_spef $build_dir/final.spef
+  set view_dir $build_dir
+}
 
 # ----------------------------------------------------------------------------
 # Timing view
@@ -24,12 +36,15 @@ read_spef $build_dir/final.spef
 # count into every arc.
 set ::clock_tree_built 1
 flow_read_constraints flow/$block/views.sdc
+if {$early} {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
-  $build_dir/${design_top}_$corner.lib
+  $view_dir/${design_top}_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 if {[info exists ::env(ABSTRACT)] && $::env(ABSTRACT)} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design_top.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
 }
