@@ -43,28 +43,155 @@ flow_report_timing $build_dir/reports/eco_routed_timing.txt
 # ----------------------------------------------------------------------------
 # Margins
 # ----------------------------------------------------------------------------
-# Sign-off reads setup about 2 ps and hold under 1 ps better than this
-# session.
+# Sign-off read setup about 2 ps and hold under 1 ps better than this
+# session in run part_eco_01, but hold 5 ps worse at SS in run
+# top_route_06 (tracker_load_last[37]: -0.1 ps against +4.9 ps here).
 set eco_setup_margin_ps 4
-set eco_hold_margin_ps  4
+set eco_hold_margin_ps  8
 
 set registers [all_registers -data_pins]
 set changes   [open $build_dir/reports/eco_changes.txt w]
 
 # ----------------------------------------------------------------------------
-# Hold at FF
+# Incremental global route
 # ----------------------------------------------------------------------------
-# A pin register that misses the hold margin gets an SLVT buffer in front
-# of its D pin. Routed, such a buffer adds 7 to 12 ps at FF for 8 to 15 ps
-# at SS, where an RVT input buffer would add 3 ps at FF for 11 ps at SS.
-# The buffers and their nets take different names, because the netlist
-# and the SPEF share one name space.
 set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
 dict for {layer adjustment} $design_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Late clocks for pin registers short of setup
+# ----------------------------------------------------------------------------
+# A pin register whose input path misses the setup margin at SS because its
+# clock comes early gets an RVT buffer in front of its clock pin, one at a
+# time (about 15 ps at SS and 8 ps at FF each), while its input's hold at
+# either corner, the setup of the paths that it starts, and its clock's
+# distance from the mean arrival all keep their margins. In run
+# top_route_06, config_clear's register, 90 um from its pin and clocked 27
+# ps before the mean, missed setup by 36 ps with 34 ps of hold and 518 ps
+# of setup on its own paths. Sign-off holds port registers within 58.8 ps
+# of the mean arrival at every corner; these stay within skew_limit_ps
+# after it at SS. Their clock nets are routed again below.
+source flow/lib/clock.tcl
+set skew_cell     [kit_cell BUFx2 RVT]
+set skew_limit_ps 40.0
+set skew_corner   [lindex $design_clocked_corners 0]
+
+proc eco_mean_arrival {corner} {
+  worst_slack -max
+  set times {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set arrival [flow_clock_arrival $pin max]
+    if {[dict exists $arrival $corner]} {
+      lappend times [dict get $arrival $corner]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc eco_worst_from {inst} {
+  set slack 1e9
+  foreach path [find_timing_paths -from $inst -path_delay max \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+  }
+  return $slack
+}
+
+set skew_ends {}
+foreach path [find_timing_paths -from [all_inputs] -to $registers -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $eco_setup_margin_ps] {
+  lappend skew_ends [get_full_name [get_property $path endpoint]]
+}
+
+# First, a pin register that misses setup, lies over move_distance_um from
+# the cell that drives its D pin, and whose own paths have over
+# move_onward_ps of setup moves next to that cell: placement had pulled
+# such registers toward their loads (config_clear's register sat 64 um from
+# its driver, behind 16 ps of wire, in run top_route_06). The legalizer and
+# the incremental route below take them with the new cells. Their nets
+# keep their routed parasitics until the route, so they get no clock
+# buffer here; the shorter wire gives their input hold back about what it
+# takes from setup, and they had 34 ps of hold to spare.
+set move_onward_ps   200.0
+set move_distance_um 20.0
+set eco_moved {}
+foreach name $skew_ends {
+  set pin  [get_pins $name]
+  set cell [get_cells -of_objects $pin]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set driver [flow_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq ""} continue
+  lassign [flow_inst_center $inst] x0 y0
+  lassign [flow_inst_center [$driver getInst]] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) < $move_distance_um} continue
+  if {[eco_worst_from $cell] < $move_onward_ps} continue
+  set from [$inst getLocation]
+  set to   [[$driver getInst] getLocation]
+  $inst setLocation {*}$to
+  $inst setPlacementStatus PLACED
+  lappend eco_moved $inst
+  puts $changes [format "move %s from %.2f %.2f to %.2f %.2f beside %s setup %.1f" \
+                   [$inst getName] [expr {[lindex $from 0] / 1000.0}] [expr {[lindex $from 1] / 1000.0}] \
+                   [expr {[lindex $to 0] / 1000.0}] [expr {[lindex $to 1] / 1000.0}] \
+                   [[$driver getInst] getName] [get_property $pin slack_max]]
+}
+utl::info FLW 81 "[llength $eco_moved] pin registers moved beside their drivers"
+
+set mean_arrival [eco_mean_arrival $skew_corner]
+set skewed 0
+foreach name $skew_ends {
+  set pin  [get_pins $name]
+  set cell [get_cells -of_objects $pin]
+  if {[[sta::sta_to_db_pin $pin] getInst] in $eco_moved} continue
+  set clock_pin [get_pins [get_full_name $cell]/CLK]
+  for {set cells 0} {$cells < 4} {incr cells} {
+    set setup [get_property $pin slack_max]
+    if {$setup >= $eco_setup_margin_ps} break
+    set hold    [get_property $pin slack_min]
+    set onward  [eco_worst_from $cell]
+    set arrival [dict get [flow_clock_arrival $clock_pin max] $skew_corner]
+    if {$hold < $eco_hold_margin_ps + 4.0 || $onward < $eco_setup_margin_ps + 20.0
+        || $arrival + 16.0 > $mean_arrival + $skew_limit_ps} {
+      puts $changes [format "keep %s setup %.1f hold %.1f onward %.1f clock %.1f mean %.1f" \
+                       $name $setup $hold $onward $arrival $mean_arrival]
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin \
+                  -buffer_name eco_skew -net_name eco_skew_net]
+    set inst [[flow_block] findInst [get_full_name $buffer]]
+    set net  [[$inst findITerm Y] getNet]
+    $net setSigType CLOCK
+    # A buffer that leaves the input short of hold comes out again.
+    if {[get_property $pin slack_min] < $eco_hold_margin_ps} {
+      set above  [[$inst findITerm A] getNet]
+      set iterm  [sta::sta_to_db_pin $clock_pin]
+      $iterm disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      $iterm connect $above
+      puts $changes [format "undo %s hold %.1f" $name [get_property $pin slack_min]]
+      break
+    }
+    puts $changes [format "insert %s %s %s setup %.1f hold %.1f onward %.1f clock %.1f mean %.1f" \
+                     [$inst getName] $skew_cell [get_full_name $clock_pin] \
+                     $setup $hold $onward $arrival $mean_arrival]
+    incr skewed
+  }
+}
+utl::info FLW 80 "$skewed clock buffers in front of [llength $skew_ends] pin registers short of setup"
+
+# ----------------------------------------------------------------------------
+# Hold at FF and SS
+# ----------------------------------------------------------------------------
+# A pin register that misses the hold margin gets an SLVT buffer in front
+# of its D pin. Routed, such a buffer adds 7 to 12 ps at FF for 8 to 15 ps
+# at SS, where an RVT input buffer would add 3 ps at FF for 11 ps at SS.
+# The buffers and their nets take different names, because the netlist
+# and the SPEF share one name space.
 set eco_hold_buffer [kit_cell BUFx2 SLVT]
 set hold_pins       {}
 foreach path [find_timing_paths -from [all_inputs] -to $registers -path_delay min \
@@ -82,7 +209,7 @@ foreach pin $hold_pins {
 # legalization and gets its own status back after it.
 set statuses [dict create]
 foreach inst [[flow_block] getInsts] {
-  if {![string match eco_hold* [$inst getName]]} {
+  if {![string match eco_* [$inst getName]] && $inst ni $eco_moved} {
     dict set statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -96,7 +223,7 @@ global_connect
 
 # Both nets of each new buffer are routed again.
 foreach inst [[flow_block] getInsts] {
-  if {![string match eco_hold* [$inst getName]]} continue
+  if {![string match eco_* [$inst getName]] && $inst ni $eco_moved} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -140,6 +267,12 @@ foreach vt {RVT LVT} {
       if {[string match *$from $master]} {
         dict set cells [get_full_name $cell] $master
       }
+    }
+    # The capturing register too: an SLVT scan flop's setup time is shorter.
+    set cell   [get_cells -of_objects [get_property $path endpoint]]
+    set master [get_property $cell ref_name]
+    if {[string match *$from $master]} {
+      dict set cells [get_full_name $cell] $master
     }
   }
   dict for {name master} $cells {

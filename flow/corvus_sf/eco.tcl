@@ -384,11 +384,13 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Should the route still stop on a pin without an access point, that pin's
 # net loses its wires too and the route runs again, up to three times. The
-# message names the pin only in the log.
+# message names the pin only in the log. As in the route stage, the router
+# ends with its iteration 6, before the stubborn-tiles iterations that ran
+# out of memory in run top_route_06.
 set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
 set stage_log $build_dir/logs/eco.log
 for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} break
+  if {![catch {detailed_route -droute_end_iter 6 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} break
   set handle [open $stage_log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
   close $handle

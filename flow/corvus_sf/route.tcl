@@ -8,16 +8,16 @@ flow_read_constraints flow/corvus_sf/flow.sdc
 # Detailed route
 # ----------------------------------------------------------------------------
 # Signals stay on M2 to M8 (setup.tcl); M1 serves pin access only. The
-# router's passes stop at route_passes, before its "stubborn tiles" passes
-# (the eighth on): in run top_route_06 the first of those grew the process
-# from 19 GB to 48 GB on 14 threads, and it was killed for want of memory.
-# Should violations remain, the nets that they name lose their wires and
-# are routed again from new guides, in up to route_rounds rounds of
-# route_round_passes passes each; a round that leaves as many violations
-# as the one before ends the loop.
-set route_passes       7
+# router's passes end with its iteration route_passes (counted from 0),
+# before its "stubborn tiles" iterations (the 7th on): in run top_route_06
+# the first of those grew the process from 19 GB to 48 GB on 14 threads,
+# twice, and it was killed for want of memory. Should violations remain,
+# the nets that they name lose their wires and are routed again from new
+# guides, in up to route_rounds rounds that end at the same iteration; a
+# round that leaves as many violations as the one before ends the loop.
+set route_passes       6
 set route_rounds       3
-set route_round_passes 7
+set route_round_passes 6
 
 # Nets named by the router's violation report, signal nets only
 proc route_violation_nets {drc_file} {
