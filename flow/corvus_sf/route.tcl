@@ -12,11 +12,14 @@ flow_read_constraints flow/corvus_sf/flow.sdc
 # before its "stubborn tiles" iterations (the 7th on): in run top_route_06
 # the first of those grew the process from 19 GB to 48 GB on 14 threads,
 # twice, and it was killed for want of memory. Should violations remain,
-# the nets that they name lose their wires and are routed again from new
-# guides, in up to route_rounds rounds that end at the same iteration; a
-# round that leaves as many violations as the one before ends the loop.
+# the nets that they name may lose their wires and be routed again from
+# new guides, in up to route_rounds rounds that end at the same iteration;
+# a round that leaves as many violations as the one before ends the loop.
+# The rounds are off: in run top_route_06 the one round tried took 7
+# violations to 92 after five iterations, grew the process from 20 GB to
+# 31 GB, and was killed for want of memory.
 set route_passes       6
-set route_rounds       3
+set route_rounds       0
 set route_round_passes 6
 
 # Nets named by the router's violation report, signal nets only
