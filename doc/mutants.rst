@@ -90,3 +90,41 @@ the survivors above, for the reasons given there.
   drop's own cycle also taken out of mark_stale in that copy, the run
   fails in the round that sends its miss 26 cycles after the release: the
   way-0 line is not read again.
+
+3. Survivors without a test yet
+===============================
+
+The partition's draw on the RTL of commit 9205fe6 (run top_route_06,
+whole sign-off of the partition) caught 28 of 30 mutants (control 17 of
+20) and set survivor 20 aside. Survivor 95 is the one explained above.
+The four below have no explanation and no bench run that catches them
+yet; each is a weakness of the bench, listed here until a run catches
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Partition no.
+     - Mutant
+   * - 5
+     - corvus_part_lookup, ``~retire_covered`` stuck at 0 in the stage-L
+       wait state: a fill that fails in the cycle of a retirement covering
+       the stage-L request still marks it for a fault. The bench never
+       brings the two into one cycle.
+   * - 30
+     - corvus_part_miss, line 240, in the logic of the entries' stale
+       bits: the value of the allocate_here branch stuck at 1, as the
+       mutant tool names it. Not yet read against the RTL.
+   * - 98
+     - corvus_part_hazard, hazard slot 5 is never taken as covered by a
+       retirement. fault_at_retirement (+test=hazard) sends one faulted
+       request per partition, which lands in one slot.
+   * - 107
+     - corvus_part_hazard, hazard slot 6 takes every granule at or above
+       the retiring range's first as covered. No faulted request below a
+       retiring range waits while it retires.
+
+The coverage check of the same run reads lines 91 and 92 of
+corvus_part_hazard.sv as never run: a request that enters the queue
+already marked for a fault in the cycle of a retirement that covers it.

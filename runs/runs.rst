@@ -168,3 +168,14 @@ the stage that measures them.
      - 7 (router, unfinished)
      - 32,246 (global route)
      - 79.6% of the channels (global route)
+   * - top_route_06
+     - 9205fe6
+     - corvus_part and corvus_sf
+     - partition: routed, ECO moving far pin registers (commit 4b68778), whole sign-off fails slack and clocks; top: laid out on the partition's early views (commit 56c7eb5), detailed route ended at iteration 6 with 7 violations (commit 6d68a1d), ECO
+     - partition -3.6 (sign-off); top +0.9 (global route)
+     - partition -9.4 (sign-off)
+     - partition -13.6 (FF, sign-off); top -3.3 (FF, global route)
+     - 0
+     - partition 0; top 7 (router)
+     - partition 33,904 (final, with taps); top 32,602 (global route)
+     - top 80.0% of the channels (global route)

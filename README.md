@@ -18,42 +18,40 @@ power straps.
 
 ## Status
 
-The top's RTL changed after the last sign-off of both levels, so the top
-is **not signed off** on its current RTL.
+Neither level is **signed off** on the current RTL.
 
-- Partition (`corvus_part`): RTL unchanged since commit f4f9ba9. Rebuilt
-  from an empty results folder in run top_route_04 and **SIGNOFF PASS**
-  in its whole `signoff` run, with the figures of runs part_eco_01 and
-  make_signoff_03.
-- Top (`corvus_sf`): commit c3aba0a repaired three faults of the top's
-  RTL (an L2 install stopped by an unrelated drop left a way valid over
-  old data; several partitions' misses of one line made one read each; a
-  read queued across a table-base write could take its address from two
-  bases), each with a bench check that fails on the RTL before it.
-  Commit 670a4a9 took the new line compare off the read entries' clock
-  gates, a -12.3 ps setup path at global route. The bench, coverage and
-  mutants pass at both levels on the RTL of commit 937cd16 (bench of
-  commit ceaa204). In run top_route_04 the top's detailed route did
-  not converge (1,667 violations after ten passes). Commit 25e60cf holds
-  the west arm to 70% of its area in global placement, feeds the register
-  tree by a trunk of its own, and opens M8 to signals and clocks; in run
-  top_route_05 the global route left no overflow (setup -1.9 ps at SS
-  after repair) and the detailed route reached 7 violations, where it
-  stood for seven passes, unfinished. No routed database, GDS, sign-off,
-  flat timing, IR or scan-shift result exists yet for the top on this
-  RTL; these stay open. Clock insertion at global route (top flops up to
-  630.5 ps at SS with the port's driving cell) is close to the limit.
+- RTL: commit c3aba0a repaired three faults of the top (an L2 install
+  stopped by an unrelated drop left a way valid over old data; several
+  partitions' misses of one line made one read each; a read queued
+  across a table-base write could take its address from two bases), and
+  commit 9205fe6 one of the partition (a request answered by a failed
+  fill left with a fault after a tracker covering it had retired), each
+  with a bench check that fails on the RTL before it. The bench passes at
+  both levels on the RTL and bench of commit 9205fe6 (lock, design and
+  bench checks of `signoff run`), and the four-state reset test passes.
+- Partition (`corvus_part`), run top_route_06: routed with 0 router
+  violations, but its whole `signoff` run fails slack (setup -3.6 ps at SS
+  on six pin registers of inputs, hold -13.6 ps at FF on clear_reg) and
+  clocks (75.0 ps clock slew at clear_reg, against 60). The ECO stage's
+  move of three pin registers beside their drivers (commit 4b68778) mended
+  clear_reg's setup (-36.2 ps before) but left its clock pin at the end of
+  a long leaf wire.
+- Top (`corvus_sf`), run top_route_06: laid out on the partition's early
+  views. Global route left no overflow, setup +0.9 ps at SS after repair.
+  The detailed route stops after its sixth iteration, before the
+  router's stubborn-tiles iterations, which ran out of memory on this
+  48 GB machine; it leaves 7 violations (M8 spacing to the supply straps
+  and minimum step, one V7 cut, one M5 spacing to u_part0).
+  No routed top has passed its ECO and final stages and sign-off yet;
+  flat timing, top IR and scan shift were not run on this RTL.
 - The top figures in the table below, and runs make_signoff_02 and
-  make_signoff_03, are of the top's earlier RTL (commit f4f9ba9). They no
-  longer describe the current design and are kept as the last measured
-  reference.
+  make_signoff_03, are of the top's RTL of commit f4f9ba9 and the
+  partition's before commit 9205fe6. They no longer describe the current
+  design and are kept as the last measured reference.
 
-The top's ECO stage (`flow/corvus_sf/eco.tcl`: late clock branches,
-partition-tree levelling, hold, slew) and final stage (threshold swaps for
-slew and hold) are stages of the flow, not patches: they last ran in run
-make_signoff_03 (commits 13f0c6f and 9552a50, top RTL f4f9ba9). Whether
-the new layout still needs each of their fixes is known only once it is
-routed.
+The ECO stages of both levels (`flow/corvus_part/eco.tcl`,
+`flow/corvus_sf/eco.tcl`) are stages of the flow, not patches, and run
+from `make signoff` on the current commit.
 
 Every setup and hold figure of both levels, and the flat timing, rest on
 SRAM macros that have a typical view only, derated by 10% (Corvus-SF
@@ -64,22 +62,22 @@ The bench's surviving mutants are explained one by one in
 
 ### RTL freeze
 
-The partition's RTL is frozen at commit f4f9ba9. The top's RTL changed
-after that freeze, at commits c3aba0a and 670a4a9, for the faults and the
-timing path named above, and at 937cd16, a cast that the four-state reset
-test needed; each reason is given in its commit message. It is frozen
-again at 937cd16 for the next layout. From freeze on, an RTL change needs
-a reason from a report, a review or a failing test, named in its commit
-message, and CI runs coverage as well as the bench and mutants.
+The partition's RTL was frozen at commit f4f9ba9 and the top's at
+937cd16. The partition's RTL changed after that freeze at commit 9205fe6,
+for the fault named above, whose reason is given in its commit message;
+both levels are frozen again at 9205fe6. From freeze on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message, and CI runs coverage as well as the bench and mutants.
 
 ## Targets and results
 
 Each figure below names the run that made it. Slack is at SS (0.63 V,
 100 C) with 5% OCV and the specification's uncertainty; hold is at FF.
 Slack, hold and flat-timing figures are estimates (typical-only macro
-views, derated by 10%). Figures of the top and of both levels together
-(cells, flat timing, insertion, skew, IR, top channels and SLVT) are of
-the top's RTL of commit f4f9ba9, before the repairs of commit c3aba0a.
+views, derated by 10%). The figures of runs part_eco_01, make_signoff_02
+and make_signoff_03 are of the RTL of commit f4f9ba9, before the repairs
+of commits c3aba0a and 9205fe6; run top_route_06, on the current RTL,
+did not reach sign-off at either level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -122,15 +120,29 @@ synthesized top. It ends with a count of passed and failed checks. CI runs
 the same through `.ci/run`.
 
 `make signoff` builds both levels from the RTL to GDS and views, runs
-`signoff` whole at each level, and then the project's own checks: the
+`signoff` whole at each level, and then the project's own checks. The top
+is laid out up to its detailed route on the partition's early views
+(abstract and timing views written from the partition's global-route
+database), side by side with the partition's route and ECO; the top's ECO
+and final stages read the partition's final views, and stop unless the
+early abstract's size, pins and metal obstructions equal the final one's.
+The own checks are the
 four-state reset simulation, SLVT share, utilization, channel widths and
 the IR sum (`check-targets-*`), flat timing with insertion and skew through
 the hierarchy (`check-flat-timing`), and the scan shift simulation of every
 chain (`check-scan-shift-*`), each with its run on a spoiled input. A miss
-listed in `signoff/pending` counts as open. From a clean checkout it took
-3 hours 47 minutes on a 15-core machine (run make_signoff_03), of which
-the partition's detailed route and ECO took 47 and 45 minutes on 8
-threads.
+listed in `signoff/pending` counts as open. From a clean checkout, before
+the early views, it took 3 hours 47 minutes on a 15-core machine (run
+make_signoff_03), of which the partition's detailed route and ECO took 47
+and 45 minutes on 8 threads. In run top_route_06 the partition's route
+and ECO took 55 and 52 minutes beside the top's flow, and the top's
+stages from synthesis to its routed database took 42 minutes of stage
+time, not counting three routes lost for want of memory.
+
+Memory binds on a 48 GB machine: the top's detailed route holds about
+20 GB on 14 threads and the partition's ECO about 18 GB on 8, and the
+router's stubborn-tiles iterations grew the top's route to 48 GB, which
+is why the top's routes end before them.
 
 Each of the top's stages runs at a fixed thread count (`flow/top.mk`),
 since results repeat exactly only at a fixed count; the partition's run
