@@ -97,9 +97,9 @@ the survivors above, for the reasons given there.
 The partition's draw on the RTL of commit 9205fe6 (run top_route_06,
 whole sign-off of the partition) caught 28 of 30 mutants (control 17 of
 20) and set survivor 20 aside. Survivor 95 is the one explained above.
-The four below have no explanation and no bench run that catches them
-yet; each is a weakness of the bench, listed here until a run catches
-it.
+The four below have no explanation; two have no bench run that catches
+them yet. Each stays listed here as a weakness of the bench until a
+sign-off draw catches it.
 
 .. list-table::
    :header-rows: 1
@@ -120,10 +120,17 @@ it.
      - corvus_part_hazard, hazard slot 5 is never taken as covered by a
        retirement. fault_at_retirement (+test=hazard) sends one faulted
        request per partition, which lands in one slot.
+       faults_around_retirement, added after this draw, holds ten
+       faulted requests inside and outside the range in the queue; a
+       hand-made copy of this mutant fails +test=hazard (seed 6) on every
+       partition. The sign-off draw has not been run again since.
    * - 107
      - corvus_part_hazard, hazard slot 6 takes every granule at or above
        the retiring range's first as covered. No faulted request below a
-       retiring range waits while it retires.
+       retiring range waited while it retired until
+       faults_around_retirement; a hand-made copy of this mutant fails
+       +test=hazard (seed 6) on every partition. The sign-off draw has not
+       been run again since.
 
 The coverage check of the same run reads lines 91 and 92 of
 corvus_part_hazard.sv as never run: a request that enters the queue

@@ -32,6 +32,10 @@ package corvus_reference;
   localparam int READ_LAST_LOW    = 2;
   int           error_lines [logic [51:0]];
 
+  // Requests, by address, that waited on a single failed read and may leave
+  // with a fault besides their other outcomes
+  bit           fault_allowed [logic [51:0]];
+
   function automatic logic [63:0] mix64(logic [63:0] value);
     logic [63:0] z;
     z = value + 64'h9E37_79B9_7F4A_7C15;
@@ -580,6 +584,9 @@ package corvus_reference;
       end else begin
         enabled_outcomes(request, candidate.base, cycle, outcomes);
       end
+    end
+    if (fault_allowed.exists(request.pa)) begin
+      outcomes.push_back({CASE_FAULT, 6'b01_0000});
     end
     found = verdict[29:24];
     foreach (outcomes[index]) begin

@@ -2810,6 +2810,216 @@ module corvus_sf_tb;
     end
   endtask
 
+  // Ten requests of one table line wait in the hazard queue when its read
+  // returns SLVERR, and a change of a single granule G of that line retires
+  // before verdict_ready rises. They take slots 0 to 9 in the order sent,
+  // which mixes granules below G, G itself and above G, so that slot 5 holds
+  // G and slot 6 a granule below it. Requests for G must leave with fault =
+  // 0, the others with fault = 1, allow = 0 and world 0 (Corvus-SF
+  // interface, section 6.2).
+  localparam logic [33:0] SPREAD_LINES = 34'h0_3000_0100;
+  localparam int          SPREAD_MISSES = 10;
+  localparam int          SPREAD_HELD   = SPREAD_MISSES + FAULT_HITS;
+  localparam int          SPREAD_OFFSET [SPREAD_MISSES] = '{0, -1, 1, 0, 2, 0, -2, 0, -3, 3};
+
+  task automatic faults_around_retirement();
+    logic [33:0] line_x;
+    logic [33:0] line_h;
+    logic [33:0] single [$];
+    logic [51:0] address;
+    logic [39:0] granule;
+    logic [39:0] wanted  [SPREAD_MISSES];
+    logic [51:0] pa      [SPREAD_MISSES];
+    int          txn     [SPREAD_MISSES];
+    logic [31:0] verdict [SPREAD_MISSES];
+    bit          answered [SPREAD_MISSES];
+    logic [15:0] tag;
+    logic [1:0]  world;
+    int          tracker;
+    int          id;
+    int          reads;
+    int          waited;
+    int          count;
+    int          index;
+    bit          found;
+    bit          held;
+    quiesce(20000);
+    readiness(READY_HIGH, 100);
+    memory_latency_min     = 4;
+    memory_latency_max     = 12;
+    memory_reorder         = 1'b0;
+    memory_arready_percent = 100;
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_mode[slice]     = CREDIT_FULL;
+      slice_withhold[slice] = 1'b0;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      line_x  = SPREAD_LINES + 34'(16 * p);
+      line_h  = line_x + 34'd1;
+      address = table_address(base_now(), {line_x, 6'd0});
+
+      // Non-secure G with three granules either side
+      found = 0;
+      for (int slot = 3; slot < 61 && !found; slot++) begin
+        granule = {line_x, 6'(slot)};
+        found   = table_world(base_now(), granule) == WORLD_NONSECURE;
+      end
+      if (!found || line_reads(line_x) != 0) begin
+        fail($sformatf("faults around retirement, partition %0d: line %h has no non-secure granule or was read before", p, line_x));
+        return;
+      end
+      for (int k = 0; k < SPREAD_MISSES; k++) begin
+        wanted[k]   = granule + 40'(SPREAD_OFFSET[k]);
+        pa[k]       = {wanted[k], 4'(k), 2'(p), 6'd0};
+        txn[k]      = -1;
+        answered[k] = 0;
+      end
+
+      // H cached in partition p
+      single.delete();
+      single.push_back(line_h);
+      request_lines(single, 4'(1 << p), 0, READS_ANY, "");
+
+      // Change of G allocated and not released
+      tag = take_tag();
+      software_active++;
+      send_change(tag, granule, granule, WORLD_NONSECURE, WORLD_ROOT);
+      wait_allocated(tag, tracker);
+      if (tracker < 0) begin
+        software_active--;
+        fail($sformatf("faults around retirement, partition %0d: the change of granule %h was not allocated", p, granule));
+        return;
+      end
+      id = find_change(tag);
+      wait_cycles(2);
+
+      // Ten misses of X, then six hits of H, with verdict_ready low and the
+      // read of X held
+      memory_hold_line   = address;
+      memory_hold_new    = 1'b1;
+      memory_hold_enable = 1'b1;
+      u_memory.fail_next_read(address);
+      watched_address = address;
+      watched_beats.delete();
+      reads          = line_reads(line_x);
+      ready_mode[p]  = READY_LOW;
+      fixed_world[p] = int'(WORLD_ROOT);
+      for (int k = 0; k < SPREAD_MISSES; k++) begin
+        pa_list[p].push_back(pa[k]);
+      end
+      for (int hit = 0; hit < FAULT_HITS; hit++) begin
+        pa_list[p].push_back({line_h, 6'(hit), 4'(hit), 2'(p), 6'd0});
+      end
+      waited = 0;
+      held   = 0;
+      while (!held && waited < FAULT_WAIT) begin
+        @(posedge clk);
+        waited++;
+        held = line_reads(line_x) == reads + 1 && pa_list[p].size() == 0 && !presented[p]
+               && inflight[p].size() == SPREAD_HELD && verdict_valid[p] && !req_ready[p];
+      end
+      wait_cycles(8);
+      held &= !req_ready[p] && inflight[p].size() == SPREAD_HELD;
+      count = 0;
+      foreach (inflight[p][key]) begin
+        for (int k = 0; k < SPREAD_MISSES; k++) begin
+          if (inflight[p][key].pa == pa[k]) begin
+            txn[k] = key;
+            count++;
+          end
+        end
+      end
+      if (!held || count != SPREAD_MISSES) begin
+        memory_hold_enable = 1'b0;
+        ready_mode[p]      = READY_HIGH;
+        fixed_world[p]     = -1;
+        fail($sformatf("faults around retirement, partition %0d: %0d reads of line %h, %0d requests in flight with %0d of %0d misses, req_ready %b; misses not held behind %0d hits",
+                       p, line_reads(line_x) - reads, line_x, inflight[p].size(), count, SPREAD_MISSES, req_ready[p], FAULT_HITS));
+        return;
+      end
+
+      // Read of X answered with SLVERR while all ten wait
+      memory_hold_enable = 1'b0;
+      waited = 0;
+      while (watched_beats.size() == 0 && waited < FAULT_WAIT) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(20);
+      if (watched_beats.size() != 1 || !u_memory.failed_reads_of_line.exists(address)
+          || req_ready[p] || inflight[p].size() != SPREAD_HELD) begin
+        fail($sformatf("faults around retirement, partition %0d: %0d beats of line %h, SLVERR %0d, %0d requests in flight, req_ready %b",
+                       p, watched_beats.size(), line_x,
+                       u_memory.failed_reads_of_line.exists(address) ? u_memory.failed_reads_of_line[address] : 0,
+                       inflight[p].size(), req_ready[p]));
+      end
+      watched_address = '1;
+      for (int k = 0; k < SPREAD_MISSES; k++) begin
+        if (wanted[k] != granule) begin
+          fault_allowed[pa[k]] = 1;
+        end
+      end
+
+      // Table written, change released and done, verdicts still held
+      table_write_range(base_now(), granule, granule, WORLD_ROOT);
+      release_fifo.push_back(release_word(tag, tracker));
+      wait_done(tag);
+      software_active--;
+      wait_cycles(4);
+      if (changes[id].done_cycle == NEVER || inflight[p].size() != SPREAD_HELD || line_reads(line_x) != reads + 1) begin
+        fail($sformatf("faults around retirement, partition %0d: change done %b, %0d requests in flight, %0d reads of line %h before verdict_ready rose",
+                       p, changes[id].done_cycle != NEVER, inflight[p].size(), line_reads(line_x) - reads, line_x));
+      end
+
+      // Verdicts of the ten after verdict_ready rises
+      ready_mode[p] = READY_HIGH;
+      count  = 0;
+      waited = 0;
+      while (count < SPREAD_MISSES && waited < FAULT_WAIT) begin
+        @(posedge clk);
+        waited++;
+        if (verdict_valid[p] && verdict_ready[p]) begin
+          for (int k = 0; k < SPREAD_MISSES; k++) begin
+            if (!answered[k] && int'(verdict_data[p][VER_TXN_LSB +: 12]) == txn[k]) begin
+              answered[k] = 1;
+              verdict[k]  = verdict_data[p];
+              count++;
+            end
+          end
+        end
+      end
+      fixed_world[p] = -1;
+      if (count != SPREAD_MISSES) begin
+        fault_allowed.delete();
+        fail($sformatf("faults around retirement, partition %0d: verdicts for %0d of %0d misses of line %h within %0d cycles of verdict_ready rising",
+                       p, count, SPREAD_MISSES, line_x, FAULT_WAIT));
+        return;
+      end
+      settle(20000);
+      fault_allowed.delete();
+
+      // G takes the new world or repeats its lookup, the others keep the fault
+      for (int k = 0; k < SPREAD_MISSES; k++) begin
+        world = verdict[k][VER_WORLD_LSB +: 2];
+        if (wanted[k] == granule) begin
+          if (verdict[k][VER_FAULT_BIT] || !verdict[k][VER_ALLOW_BIT] || world != WORLD_ROOT
+              || (!verdict[k][VER_TRACKER_BIT] && line_reads(line_x) != reads + 2)) begin
+            fail($sformatf("faults around retirement, partition %0d: verdict %h for request %0d (granule %h) has world %0d allow %0d tracker %0d fault %0d after tracker %0d, which covers it, retired; it must take world %0d with tracker = 1 or repeat its lookup (Corvus-SF interface, section 6.2)",
+                           p, verdict[k], k, wanted[k], world, verdict[k][VER_ALLOW_BIT], verdict[k][VER_TRACKER_BIT],
+                           verdict[k][VER_FAULT_BIT], tracker, WORLD_ROOT));
+          end
+        end else if (!verdict[k][VER_FAULT_BIT] || verdict[k][VER_ALLOW_BIT] || world != 2'd0) begin
+          fail($sformatf("faults around retirement, partition %0d: verdict %h for request %0d (granule %h, %s the range of tracker %0d at %h) has world %0d allow %0d fault %0d; a request outside the retiring range keeps the fault of its failed read (Corvus-SF interface, section 6.2)",
+                         p, verdict[k], k, wanted[k], wanted[k] < granule ? "below" : "above", tracker, granule,
+                         world, verdict[k][VER_ALLOW_BIT], verdict[k][VER_FAULT_BIT]));
+        end
+      end
+      $display("note: faults around retirement, partition %0d: %0d misses of line %h answered after tracker %0d retired, %0d reads",
+               p, SPREAD_MISSES, line_x, tracker, line_reads(line_x) - reads);
+    end
+  endtask
+
   task automatic test_hazard();
     logic [51:0] line_address;
     int          reads;
@@ -2918,6 +3128,9 @@ module corvus_sf_tb;
     join
     fork
       fault_at_retirement();
+    join
+    fork
+      faults_around_retirement();
     join
   endtask
 
