@@ -171,11 +171,11 @@ the stage that measures them.
    * - top_route_06
      - 9205fe6
      - corvus_part and corvus_sf
-     - partition: routed, ECO moving far pin registers (commit 4b68778), whole sign-off fails slack and clocks; top: laid out on the partition's early views (commit 56c7eb5), detailed route ended at iteration 6 with 7 violations (commit 6d68a1d), ECO
-     - partition -3.6 (sign-off); top +0.9 (global route)
+     - partition: routed, ECO moving far pin registers (commit 4b68778), whole sign-off fails slack and clocks; top: laid out on the partition's early views (commit 56c7eb5), detailed route ended at iteration 6 with 7 violations (commit 6d68a1d), ECO and final with 254 router violations after a DRT-1231 restart; no top sign-off
+     - partition -3.6 (sign-off); top +24.7 (final, flow)
      - partition -9.4 (sign-off)
-     - partition -13.6 (FF, sign-off); top -3.3 (FF, global route)
+     - partition -13.6 (FF, sign-off); top +4.5 (FF, final, flow)
      - 0
-     - partition 0; top 7 (router)
-     - partition 33,904 (final, with taps); top 32,602 (global route)
-     - top 80.0% of the channels (global route)
+     - partition 0; top 7 after route, 254 after ECO (router)
+     - partition 33,904 (final, with taps); top 32,975 (final)
+     - top 80.1% of the channels (final)

@@ -141,8 +141,40 @@ reroute round.
 ECO and final
 -------------
 
-The ECO stage started from this route on the partition's final views of
-the second ECO. Its results were not in when this record was written.
+.. image:: top_route_06_top.png
+   :width: 320
+   :alt: corvus_sf after the final stage: logic and wires in the cross-shaped channels around four partitions
+
+The ECO stage (commit 6d68a1d, 7 threads) ran on the partition's final
+views of the second ECO: 389 cells inserted (hold cells, slew buffers),
+16 late-branch delay buffers removed, 24 resized and 91 threshold swaps.
+Its detailed route stopped on DRT-1231 (a pin without an access point,
+entry_line_reg[317]/D) after two iterations at 128 violations; the stage
+destroyed that net's wires and routed again, as written. That second
+route started over on the whole top (16,387 violations after its first
+iteration, 3,016 after its second) and ended with iteration 6 at 254
+violations (175 metal spacing, 34 minimum step, 16 shorts, 29 others).
+The first of its seven iterations took about 20 minutes.
+
+The final stage's figures, from the flow's reports on the ECO's
+extracted parasitics:
+
+===================================  ======================
+Figure                               corvus_sf
+===================================  ======================
+Setup WNS, SS                        +24.7 ps
+Hold WNS, FF                         +4.5 ps
+Top flops' clock at SS, flow figure  486.0 to 556.4 ps, mean 518.5, 70.3 ps apart
+Partition flops at SS, flow figure   504.6 to 515.6 ps
+Cells                                32,975
+Utilization of the channels          80.1%
+Router violations                    254
+===================================  ======================
+
+No sign-off of the top was run: with 254 router violations and the
+partition's sign-off failing, it could not pass, and the session's time
+was spent on the records. Flat timing, top IR and scan shift were not
+run.
 
 3. Open
 =======
@@ -153,7 +185,10 @@ the second ECO. Its results were not in when this record was written.
   ps.
 - Top: the router leaves 7 violations where its stubborn-tiles
   iterations, which would work on them, need more memory than the
-  machine has at 14 threads.
+  machine has at 14 threads. The ECO stage's retry after DRT-1231 routes
+  the whole top again and, ended at iteration 6, leaves 254: the retry
+  must keep the routed wires, or the pin's access must be mended before
+  the route.
 - runs/signoff.csv still holds the figures of run make_signoff_02.
 - Four partition mutants survive without a test (Corvus-SF surviving
   mutants, section 3).

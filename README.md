@@ -42,8 +42,11 @@ Neither level is **signed off** on the current RTL.
   router's stubborn-tiles iterations, which ran out of memory on this
   48 GB machine; it leaves 7 violations (M8 spacing to the supply straps
   and minimum step, one V7 cut, one M5 spacing to u_part0).
-  No routed top has passed its ECO and final stages and sign-off yet;
-  flat timing, top IR and scan shift were not run on this RTL.
+  Its ECO stage's route, restarted after a pin-access stop (DRT-1231),
+  routed the whole top again and ended at iteration 6 with 254
+  violations; the final stage reads setup +24.7 ps at SS and hold +4.5
+  ps at FF in the flow. No sign-off, flat timing, top IR or scan shift
+  was run on this RTL.
 - The top figures in the table below, and runs make_signoff_02 and
   make_signoff_03, are of the top's RTL of commit f4f9ba9 and the
   partition's before commit 9205fe6. They no longer describe the current
