@@ -27,8 +27,9 @@ Neither level is **signed off** on the current RTL.
   commit 9205fe6 one of the partition (a request answered by a failed
   fill left with a fault after a tracker covering it had retired), each
   with a bench check that fails on the RTL before it. The bench passes at
-  both levels on the RTL and bench of commit 9205fe6 (lock, design and
-  bench checks of `signoff run`), and the four-state reset test passes.
+  both levels on the RTL of commit 9205fe6 and the bench of commit
+  30cfff5 (lock, design and bench checks of `signoff run`), and the
+  four-state reset test passes.
 - Partition (`corvus_part`), run top_route_06: routed with 0 router
   violations, but its whole `signoff` run fails slack (setup -3.6 ps at SS
   on six pin registers of inputs, hold -13.6 ps at FF on clear_reg) and
