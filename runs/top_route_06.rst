@@ -172,8 +172,8 @@ Router violations                    254
 ===================================  ======================
 
 No sign-off of the top was run: with 254 router violations and the
-partition's sign-off failing, it could not pass, and the session's time
-was spent on the records. Flat timing, top IR and scan shift were not
+partition's sign-off failing, it could not pass, and the run ended
+before it could be started. Flat timing, top IR and scan shift were not
 run.
 
 3. Open
