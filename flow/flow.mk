@@ -102,11 +102,12 @@ PART_INPUT_route     := grt.odb
 PART_INPUT_eco       := route.odb
 PART_INPUT_final     := eco.odb
 PART_STAGES          := floorplan pdn place scan cts grt route eco final
+PART_EXTRA_place     := flow/lib/image.py
 
 $(foreach stage,$(PART_STAGES),$(eval \
   $(PART)/$(stage).inputs: $(PART)/$(PART_INPUT_$(stage)) $(FLOW_FORCE) ; \
-	@$(FLOW_STAMP) $$@ $$< flow/corvus_part/$(stage).tcl $(PART_STAGE) $(PART_COMMON) \
-	  -- "$(OPENROAD_VERSION)"))
+	@$(FLOW_STAMP) $$@ $$< flow/corvus_part/$(stage).tcl $(PART_EXTRA_$(stage)) $(PART_STAGE) \
+	  $(PART_COMMON) -- "$(OPENROAD_VERSION)"))
 
 $(PART)/floorplan.odb $(PART)/pdn.odb $(PART)/scan.odb $(PART)/cts.odb \
 $(PART)/route.odb $(PART)/eco.odb $(PART)/final.odb: $(PART)/%.odb: $(PART)/%.inputs
@@ -114,7 +115,7 @@ $(PART)/route.odb $(PART)/eco.odb $(PART)/final.odb: $(PART)/%.odb: $(PART)/%.in
 	  env $(PART_ENV) STAGE=$* openroad -no_splash -exit flow/lib/stage.tcl
 	@cat $(PART)/reports/$*_*.txt 2>/dev/null | grep -E '^(cells|utilization|wns|tns|hold|setup|insertion|skew|drc)' || true
 
-$(PART)/place.odb: $(PART)/place.inputs flow/lib/image.py
+$(PART)/place.odb: $(PART)/place.inputs
 	FLOW_TARGET=$@ $(FLOW_RUN) $(PART)/logs/place.log \
 	  env $(PART_ENV) STAGE=place openroad -no_splash -exit flow/lib/stage.tcl
 	$(FLOW_RUN) $(PART)/logs/place_image.log \
@@ -146,7 +147,12 @@ $(PART)/final.gds: $(PART)/final.odb $(PART_GDS)
 	  -rd tech_file=$(PART)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
 
-$(PART)/final.png: $(PART)/final.odb flow/lib/image.py
+# Products other than the stages' databases redo, like the stages, when
+# the content of their inputs changes: each has a stamp of its own.
+$(PART)/image.inputs: $(PART)/final.odb $(FLOW_FORCE)
+	@$(FLOW_STAMP) $@ $< flow/lib/image.py
+
+$(PART)/final.png: $(PART)/image.inputs
 	$(FLOW_RUN) $(PART)/logs/final_image.log \
 	  $(PART_IMAGE) --routes $(PART)/final.def $(PART)/final.png
 
@@ -156,7 +162,10 @@ PART_VIEW_INPUTS := $(PART)/final.odb flow/lib/views.tcl flow/lib/common.tcl \
                     flow/corvus_part/views.sdc flow/corvus_part/constraints.sdc \
                     $(PART_COMMON)
 
-$(PART)/corvus_part_%.lib: $(PART_VIEW_INPUTS)
+$(PART)/views.inputs: $(PART)/final.odb $(FLOW_FORCE)
+	@$(FLOW_STAMP) $@ $(PART_VIEW_INPUTS) -- "$(OPENROAD_VERSION)"
+
+$(PART)/corvus_part_%.lib: $(PART)/views.inputs
 	$(FLOW_RUN) $(PART)/logs/views_$*.log \
 	  env $(PART_ENV) CORNER=$* ABSTRACT=$(if $(filter SS,$*),1,0) \
 	  openroad -no_splash -exit flow/lib/views.tcl
@@ -175,8 +184,11 @@ PART_EARLY_INPUTS := $(PART)/grt.odb flow/lib/views.tcl flow/lib/common.tcl \
 
 part-early-views: $(PART_EARLY_VIEWS)
 
-$(PART)/early/corvus_part_%.lib: $(PART_EARLY_INPUTS)
+$(PART)/early/views.inputs: $(PART)/grt.odb $(FLOW_FORCE)
 	@mkdir -p $(PART)/early
+	@$(FLOW_STAMP) $@ $(PART_EARLY_INPUTS) -- "$(OPENROAD_VERSION)"
+
+$(PART)/early/corvus_part_%.lib: $(PART)/early/views.inputs
 	$(FLOW_RUN) $(PART)/logs/early_views_$*.log \
 	  env $(PART_ENV) CORNER=$* EARLY=1 ABSTRACT=$(if $(filter SS,$*),1,0) \
 	  openroad -no_splash -exit flow/lib/views.tcl

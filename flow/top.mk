@@ -16,8 +16,8 @@ TOP_THREADS  ?= 4
 # Results repeat exactly only at a fixed thread count, so each stage keeps
 # the count at which its recorded run was made: detailed route 14, the ECO
 # and final stages 7, the rest TOP_THREADS.
-TOP_THREADS_route ?= 14
-TOP_THREADS_eco   ?= 7
+TOP_THREADS_route ?= 8
+TOP_THREADS_eco   ?= 8
 TOP_THREADS_final ?= 7
 TOP_STAGE    ?= flow/lib/stage.tcl
 TOP_RTL      ?= $(shell $(FLOW_PYTHON) -c 'import json, fnmatch; \
@@ -171,7 +171,10 @@ $(TOP)/final.gds: $(TOP)/final.odb $(PART)/final.gds
 	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
 
-$(TOP)/final.png: $(TOP)/final.odb flow/lib/image.py
+$(TOP)/image.inputs: $(TOP)/final.odb $(FLOW_FORCE)
+	@$(FLOW_STAMP) $@ $< flow/lib/image.py
+
+$(TOP)/final.png: $(TOP)/image.inputs
 	$(FLOW_RUN) $(TOP)/logs/final_image.log $(TOP_IMAGE) --routes $(TOP)/final.def $(TOP)/final.png
 
 # Supply feed points for sign-off's IR check, on a 40 um grid for each
