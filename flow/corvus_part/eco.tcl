@@ -65,17 +65,25 @@ global_route -start_incremental
 # Late clocks for pin registers short of setup
 # ----------------------------------------------------------------------------
 # A pin register whose input path misses the setup margin at SS because its
-# clock comes early gets an RVT buffer in front of its clock pin, one at a
-# time (about 15 ps at SS and 8 ps at FF each), while its input's hold at
-# either corner, the setup of the paths that it starts, and its clock's
-# distance from the mean arrival all keep their margins. In run
+# clock comes early gets an SLVT buffer in front of its clock pin, one at a
+# time, while its input's hold at either corner, the setup of the paths
+# that it starts, and its clock's distance from the mean arrival all keep
+# their margins. On the routed parasitics of run top_route_06, the six pin
+# registers that sign-off found 0.5 to 3.8 ps short of setup gained 9 to
+# 12 ps of setup at SS each from an SLVT BUFx2 and lost 5 to 9 ps of hold
+# at FF and 11 to 14 ps at SS; an RVT one gained 17 to 21 ps but left
+# u_tracker.retire_valid_reg 0.6 ps of hold at SS. That run's RVT buffers
+# were all taken out again for hold. In run
 # top_route_06, config_clear's register, 90 um from its pin and clocked 27
 # ps before the mean, missed setup by 36 ps with 34 ps of hold and 518 ps
 # of setup on its own paths. Sign-off holds port registers within 58.8 ps
 # of the mean arrival at every corner; these stay within skew_limit_ps
 # after it at SS. Their clock nets are routed again below.
 source flow/lib/clock.tcl
-set skew_cell     [kit_cell BUFx2 RVT]
+set skew_cell     [kit_cell BUFx2 SLVT]
+# The hold left after a clock buffer: below the D-side margin, since a
+# hold buffer on the input would take back the setup that the clock gave.
+set skew_hold_margin_ps 4.0
 set skew_limit_ps 40.0
 set skew_corner   [lindex $design_clocked_corners 0]
 
@@ -141,8 +149,51 @@ foreach name $skew_ends {
 }
 utl::info FLW 81 "[llength $eco_moved] pin registers moved beside their drivers"
 
+# A moved register takes its clock from the leaf net of the nearest
+# unmoved register on a leaf of the same branch (the leaf buffer's name
+# without its number), so that its clock wire stays as short as its
+# neighbours'. In run top_route_06 clear_reg kept its old leaf, 75 um
+# away: its clock pin read 75 ps of slew at TT (the limit is 60) and its
+# input 13.6 ps short of hold at FF. Moved onto the leaf of its neighbour
+# configured_reg, it read +11.9 ps of setup at SS and +6.9 ps of hold at
+# FF on that run's routed parasitics.
+proc eco_leaf_family {net} {
+  set driver [flow_driver $net]
+  if {$driver eq ""} { return "" }
+  return [regsub {_leaf_[0-9]+_} [[$driver getInst] getName] {_leaf_*_}]
+}
+set eco_clock_nets {}
+foreach inst $eco_moved {
+  set clock_iterm [$inst findITerm CLK]
+  set old_net [$clock_iterm getNet]
+  set family  [eco_leaf_family $old_net]
+  lassign [flow_inst_center $inst] x0 y0
+  set best ""
+  set best_distance 1e9
+  foreach other [[flow_block] getInsts] {
+    if {$other in $eco_moved} continue
+    set other_clock [$other findITerm CLK]
+    if {$other_clock eq "NULL"} continue
+    set net [$other_clock getNet]
+    if {$net eq "NULL" || [eco_leaf_family $net] ne $family} continue
+    lassign [flow_inst_center $other] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq "" || $best eq $old_net} continue
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  lappend eco_clock_nets $old_net $best
+  puts $changes [format "clock %s from %s to %s, %.1f um from its nearest register" \
+                   [$inst getName] [$old_net getName] [$best getName] $best_distance]
+}
+
 set mean_arrival [eco_mean_arrival $skew_corner]
 set skewed 0
+set skew_pins [dict create]
 foreach name $skew_ends {
   set pin  [get_pins $name]
   set cell [get_cells -of_objects $pin]
@@ -154,7 +205,7 @@ foreach name $skew_ends {
     set hold    [get_property $pin slack_min]
     set onward  [eco_worst_from $cell]
     set arrival [dict get [flow_clock_arrival $clock_pin max] $skew_corner]
-    if {$hold < $eco_hold_margin_ps + 4.0 || $onward < $eco_setup_margin_ps + 20.0
+    if {$hold < $skew_hold_margin_ps + 5.0 || $onward < $eco_setup_margin_ps + 20.0
         || $arrival + 16.0 > $mean_arrival + $skew_limit_ps} {
       puts $changes [format "keep %s setup %.1f hold %.1f onward %.1f clock %.1f mean %.1f" \
                        $name $setup $hold $onward $arrival $mean_arrival]
@@ -166,7 +217,7 @@ foreach name $skew_ends {
     set net  [[$inst findITerm Y] getNet]
     $net setSigType CLOCK
     # A buffer that leaves the input short of hold comes out again.
-    if {[get_property $pin slack_min] < $eco_hold_margin_ps} {
+    if {[get_property $pin slack_min] < $skew_hold_margin_ps} {
       set above  [[$inst findITerm A] getNet]
       set iterm  [sta::sta_to_db_pin $clock_pin]
       $iterm disconnect
@@ -180,6 +231,7 @@ foreach name $skew_ends {
                      [$inst getName] $skew_cell [get_full_name $clock_pin] \
                      $setup $hold $onward $arrival $mean_arrival]
     incr skewed
+    dict set skew_pins $name 1
   }
 }
 utl::info FLW 80 "$skewed clock buffers in front of [llength $skew_ends] pin registers short of setup"
@@ -194,10 +246,15 @@ utl::info FLW 80 "$skewed clock buffers in front of [llength $skew_ends] pin reg
 # and the SPEF share one name space.
 set eco_hold_buffer [kit_cell BUFx2 SLVT]
 set hold_pins       {}
+# A register that took a late clock above keeps the smaller hold margin
+# that the clock buffer was held to.
 foreach path [find_timing_paths -from [all_inputs] -to $registers -path_delay min \
                 -group_path_count 100000 -endpoint_path_count 1 \
                 -slack_max $eco_hold_margin_ps] {
-  lappend hold_pins [get_property $path endpoint]
+  set endpoint [get_property $path endpoint]
+  if {[dict exists $skew_pins [get_full_name $endpoint]]
+      && [get_property $path slack] >= $skew_hold_margin_ps} continue
+  lappend hold_pins $endpoint
 }
 foreach pin $hold_pins {
   set buffer [insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin \
@@ -221,7 +278,8 @@ dict for {inst status} $statuses {
 check_placement -verbose
 global_connect
 
-# Both nets of each new buffer are routed again.
+# Both nets of each new buffer are routed again, and the old and new
+# clock nets of the moved registers.
 foreach inst [[flow_block] getInsts] {
   if {![string match eco_* [$inst getName]] && $inst ni $eco_moved} continue
   foreach iterm [$inst getITerms] {
@@ -229,6 +287,11 @@ foreach inst [[flow_block] getInsts] {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+}
+foreach net $eco_clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
@@ -279,6 +342,41 @@ foreach vt {RVT LVT} {
     set faster [string range $master 0 end-[string length $from]]$to
     replace_cell [get_cells $name] $faster
     puts $changes "swap $name $master $faster"
+  }
+}
+# ----------------------------------------------------------------------------
+# Hold by flavour
+# ----------------------------------------------------------------------------
+# The hold buffers above were chosen on the parasitics from before this
+# stage's route, and the nets that it routes again can come out otherwise
+# (in run top_route_06, clear_reg's clock wire grew to 75 um and its input
+# read -13.6 ps of hold at FF in sign-off). On an endpoint still short of
+# post_hold_margin_ps, the data path's SLVT and LVT cells, endpoint first,
+# take the RVT flavour, which shares their layout and wires, while the
+# worst setup slack through the cell stays above post_setup_margin_ps.
+# Registers and clock gates keep their flavour.
+set post_hold_margin_ps  3.0
+set post_setup_margin_ps 12.0
+set rvt_suffix _ASAP7_75t_[kit_cell_suffix RVT]
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                -slack_max $post_hold_margin_ps] {
+  set endpoint [get_property $path endpoint]
+  foreach point [lreverse [get_property $path points]] {
+    if {[get_property $endpoint slack_min] >= $post_hold_margin_ps} break
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} continue
+    if {![regexp {^(\S+)_ASAP7_75t_(L|SL)$} $master -> base]} continue
+    if {[get_property $pin slack_max] < $post_setup_margin_ps} continue
+    replace_cell $cell $base$rvt_suffix
+    puts $changes [format "hold swap %s %s %s for %s" [get_full_name $cell] $master \
+                     $base$rvt_suffix [get_full_name $endpoint]]
+  }
+  if {[get_property $endpoint slack_min] < $post_hold_margin_ps} {
+    puts $changes [format "hold short %s %.1f" [get_full_name $endpoint] \
+                     [get_property $endpoint slack_min]]
   }
 }
 close $changes
