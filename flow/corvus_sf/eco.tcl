@@ -406,13 +406,13 @@ for {set attempt 0} {1} {incr attempt} {
   set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
   utl::warn FLW 93 "detailed route stopped at $pin_name: net [$net getName] is routed again"
   puts $changes "reroute [$net getName] after DRT-1231 at $pin_name"
-  set_routing_layers -signal $design_global_layers -clock $design_clock_layers
-  global_route -start_incremental
+  # Only the net's wires go; its guides stay. In run top_route_06 the
+  # retry also ran the global router's incremental pass around the
+  # destroy; the detailed route then read 3,803 violations after its first
+  # pass, against 1,576 in the first attempt, and ended with 254.
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  global_route -end_incremental
-  set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
 }
 flow_report_route_drc $build_dir/reports/eco_drc.rpt $build_dir/reports/eco_summary.txt
 check_antennas -report_file $build_dir/reports/eco_antennas.txt

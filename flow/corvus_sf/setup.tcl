@@ -52,7 +52,16 @@ set design_macro_halo   1.08
 set design_signal_layers M2-M8
 set design_global_layers M2-M8
 set design_clock_layers  M5-M8
-set design_layer_adjustments {M2 0.15 M3 0.30 M4 0.00 M5 0.15 M6 0.00 M7 0.15 M8 0.50}
+#
+# M8's supply straps are 1.8 um wide with 2.2 um between them, and the
+# kit's wide-metal rule keeps a wire 1.0 um from such a strap over a
+# parallel run of 1.8 um, so each gap holds two signal tracks, about 7% of
+# the tracks that the global router finds free. At half of them (run
+# top_route_06) 57 signal nets took M8, and 6 of the detailed route's 7
+# violations lay beside its straps. At 0.93 the global route still leaves
+# no overflow, 26 signal nets keep M8 guides, and from the same tree the
+# top flops are clocked at 526 ps at SS where they were at 531.
+set design_layer_adjustments {M2 0.15 M3 0.30 M4 0.00 M5 0.15 M6 0.00 M7 0.15 M8 0.93}
 set design_overflow_limit    20
 set design_congestion_passes 30
 
