@@ -586,6 +586,16 @@ module corvus_sf_tb;
   bit              verdict_logging  [4];
   longint          verdict_log      [4][logic [33:0]];
 
+  // Answers by request address
+  typedef struct {
+    longint      accepted;
+    longint      answered;
+    logic [31:0] word;
+  } answer_t;
+
+  bit              answer_logging   [4];
+  answer_t         answers          [logic [51:0]];
+
   // Read addresses and beats
   localparam int   BASE_LAG = 16;
 
@@ -715,6 +725,9 @@ module corvus_sf_tb;
       txn = int'(verdict_data[p][VER_TXN_LSB +: 12]);
       if (verdict_logging[p] && inflight[p].exists(txn)) begin
         verdict_log[p][inflight[p][txn].pa[51:18]] = now;
+      end
+      if (answer_logging[p] && inflight[p].exists(txn)) begin
+        answers[inflight[p][txn].pa] = '{inflight[p][txn].accepted_cycle, now, verdict_data[p]};
       end
       if (now == ready_pulse[p]) begin
         pulse_taken[p] = 1;
@@ -3020,6 +3033,199 @@ module corvus_sf_tb;
     end
   endtask
 
+  // A read error that arrives while a request waiting for it is being looked
+  // up. On partition p, request A misses on line X and request B of the same
+  // line follows it by a swept offset. A twin trial on a fresh line with an
+  // OKAY read tells, for each offset, whether B waited for the fill: B then
+  // repeats its lookup and takes longer than the hit bound, while a B looked
+  // up after the fill hits within it. The last offset at which B waited puts
+  // its lookup closest to the fill. Trials with SLVERR on the read then use
+  // that offset and the one before it, with B at the same distance from the
+  // beat as in its twin. A and a B that waited must leave with fault = 1
+  // (Corvus-SF interface, section 6.2, a fill with an AXI4 error).
+  localparam logic [33:0] LOOKUP_LINES        = 34'h0_3800_0000;
+  localparam int          LOOKUP_OFFSET_MOST  = 40;
+
+  task automatic lookup_trial(input int p, input logic [33:0] line, input int offset, input bit failing,
+                              output longint distance, output longint latency, output logic [31:0] first_word,
+                              output logic [31:0] second_word);
+    logic [51:0] address;
+    logic [51:0] pa_first;
+    logic [51:0] pa_second;
+    settle(20000);
+    address   = table_address(base_now(), {line, 6'd0});
+    pa_first  = {line, 6'd0, 4'd0, 2'(p), 6'd0};
+    pa_second = {line, 6'd1, 4'd1, 2'(p), 6'd0};
+    distance    = NEVER;
+    latency     = NEVER;
+    first_word  = '0;
+    second_word = '0;
+    if (failing) begin
+      u_memory.fail_next_read(address);
+      fault_allowed[pa_first]  = 1;
+      fault_allowed[pa_second] = 1;
+    end
+    watched_address = address;
+    watched_beats.delete();
+    answers.delete();
+    answer_logging[p] = 1;
+
+    // A, then B offset cycles later
+    pa_list[p].push_back(pa_first);
+    wait_cycles(offset);
+    pa_list[p].push_back(pa_second);
+    settle(20000);
+    answer_logging[p] = 0;
+    watched_address   = '1;
+    fault_allowed.delete();
+    if (watched_beats.size() == 0 || !answers.exists(pa_first) || !answers.exists(pa_second)) begin
+      fail($sformatf("fault in lookup, partition %0d: %0d beats of line %h and %0d of its two requests answered",
+                     p, watched_beats.size(), line, answers.size()));
+      return;
+    end
+    distance    = answers[pa_second].accepted - watched_beats[0];
+    latency     = answers[pa_second].answered - answers[pa_second].accepted;
+    first_word  = answers[pa_first].word;
+    second_word = answers[pa_second].word;
+  endtask
+
+  task automatic fault_in_lookup();
+    logic [33:0] line;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    longint      distance;
+    longint      latency;
+    longint      twin_distance [int];
+    int          last_waited;
+    int          trial;
+    quiesce(20000);
+    readiness(READY_HIGH, 100);
+    memory_latency_min     = 4;
+    memory_latency_max     = 4;
+    memory_reorder         = 1'b0;
+    memory_arready_percent = 100;
+    trial = 0;
+
+    for (int p = 0; p < 4; p++) begin
+      // Twins with an OKAY read, until B no longer waits
+      twin_distance.delete();
+      last_waited = -1;
+      for (int offset = 1; offset <= LOOKUP_OFFSET_MOST; offset++) begin
+        line = LOOKUP_LINES + 34'(trial);
+        trial++;
+        lookup_trial(p, line, offset, 0, distance, latency, first_word, second_word);
+        twin_distance[offset] = distance;
+        if (latency > HIT_LATENCY_MAX) begin
+          last_waited = offset;
+        end else if (last_waited > 0) begin
+          break;
+        end
+      end
+      if (last_waited < 2) begin
+        fail($sformatf("fault in lookup, partition %0d: no offset up to %0d at which the second request waited for the fill and the next did not",
+                       p, LOOKUP_OFFSET_MOST));
+        continue;
+      end
+
+      // SLVERR at the last two offsets at which B waited
+      for (int offset = last_waited - 1; offset <= last_waited; offset++) begin
+        line = LOOKUP_LINES + 34'(trial);
+        trial++;
+        lookup_trial(p, line, offset, 1, distance, latency, first_word, second_word);
+        if (distance != twin_distance[offset]) begin
+          fail($sformatf("fault in lookup, partition %0d: offset %0d puts the second request %0d cycles after the beat, %0d in the trial with an OKAY read",
+                         p, offset, distance, twin_distance[offset]));
+        end else if (!first_word[VER_FAULT_BIT] || !second_word[VER_FAULT_BIT]) begin
+          fail($sformatf("fault in lookup, partition %0d: verdicts %h and %h of two requests that waited for a read of line %h answered with SLVERR, the second accepted %0d cycles after the beat; both must have fault = 1 (Corvus-SF interface, section 6.2)",
+                         p, first_word, second_word, line, distance));
+        end
+      end
+      $display("note: fault in lookup, partition %0d: the second request last waited at offset %0d, %0d cycles after the beat",
+               p, last_waited, twin_distance[last_waited]);
+    end
+  endtask
+
+  // Seven misses outstanding on one partition, six of them held. On
+  // partition p, six fresh lines miss while the memory answers after
+  // MISSES_HELD_LATENCY cycles, so their reads stay outstanding. A seventh
+  // line then misses with a short latency. Its request must be answered
+  // while the six reads are still held, because responses return in any
+  // order and a miss waits only for its own table line (Corvus-SF interface,
+  // sections 3.2 and 7). After the six return, the seventh line must hit.
+  localparam logic [33:0] MISSES_LINES        = 34'h0_3A00_0000;
+  localparam int          MISSES_HELD         = 6;
+  localparam int          MISSES_HELD_LATENCY = 1500;
+  localparam int          MISSES_ANSWER_MOST  = 200;
+
+  task automatic miss_beside_held_reads();
+    logic [33:0] held [$];
+    logic [33:0] single [$];
+    logic [33:0] line;
+    logic [51:0] pa;
+    int          taken;
+    int          waited;
+    quiesce(20000);
+    readiness(READY_HIGH, 100);
+    memory_reorder         = 1'b0;
+    memory_arready_percent = 100;
+
+    for (int p = 0; p < 4; p++) begin
+      held.delete();
+      for (int index = 0; index < MISSES_HELD; index++) begin
+        held.push_back(MISSES_LINES + 34'(64 * p + index));
+      end
+      line = MISSES_LINES + 34'(64 * p + MISSES_HELD);
+      pa   = {line, 6'd0, 4'd0, 2'(p), 6'd0};
+
+      // Six misses with slow reads
+      settle(20000);
+      memory_latency_min = MISSES_HELD_LATENCY;
+      memory_latency_max = MISSES_HELD_LATENCY;
+      foreach (held[index]) begin
+        pa_list[p].push_back({held[index], 6'd0, 4'(index), 2'(p), 6'd0});
+      end
+      taken  = 0;
+      waited = 0;
+      while (taken < MISSES_HELD && waited < MISSES_ANSWER_MOST) begin
+        @(posedge clk);
+        waited++;
+        taken = 0;
+        foreach (held[index]) begin
+          taken += line_reads(held[index]) > 0 ? 1 : 0;
+        end
+      end
+      if (taken < MISSES_HELD) begin
+        fail($sformatf("miss beside held reads, partition %0d: %0d of %0d reads taken", p, taken, MISSES_HELD));
+      end
+
+      // Seventh miss with a fast read
+      memory_latency_min = 4;
+      memory_latency_max = 4;
+      answers.delete();
+      answer_logging[p] = 1;
+      pa_list[p].push_back(pa);
+      waited = 0;
+      while (!answers.exists(pa) && waited < MISSES_ANSWER_MOST) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!answers.exists(pa) || u_memory.reads.size() < MISSES_HELD) begin
+        fail($sformatf("miss beside held reads, partition %0d: line %h %s within %0d cycles, with %0d reads outstanding; a miss waits only for its own table line (Corvus-SF interface, sections 3.2 and 7)",
+                       p, line, answers.exists(pa) ? "answered" : "not answered", MISSES_ANSWER_MOST,
+                       u_memory.reads.size()));
+      end
+      settle(20000);
+      answer_logging[p] = 0;
+
+      // Seventh line held in the check cache
+      single.delete();
+      single.push_back(line);
+      request_lines(single, 4'(1 << p), 1, READS_NONE, $sformatf("line filled beside %0d held reads", MISSES_HELD));
+    end
+    memory_latency_min = 4;
+    memory_latency_max = 12;
+  endtask
+
   task automatic test_hazard();
     logic [51:0] line_address;
     int          reads;
@@ -3131,6 +3337,12 @@ module corvus_sf_tb;
     join
     fork
       faults_around_retirement();
+    join
+    fork
+      fault_in_lookup();
+    join
+    fork
+      miss_beside_held_reads();
     join
   endtask
 
@@ -3635,6 +3847,7 @@ module corvus_sf_tb;
       watch_cycle[p]      = NEVER;
       accepted_last[p]    = NEVER;
       verdict_logging[p]  = 0;
+      answer_logging[p]   = 0;
       for (int source = 0; source < SOURCES; source++) begin
         weight[p][source] = 0;
       end
