@@ -2,18 +2,18 @@ name,figure,value
 corvus_part,bench_hit_latency_cycles,4
 corvus_part,bench_lookups_per_cycle,1
 corvus_part,bench_world_change_cycles,8197
-corvus_part,cell_area_um2,4350.39
-corvus_part,core_area_um2,14631.3
-corvus_part,die_area_um2,15695.1
+corvus_part,cell_area_um2,4921.48
+corvus_part,core_area_um2,16241
+corvus_part,die_area_um2,17360.7
 corvus_part,excepted_endpoints,0
 corvus_part,exceptions,4
-corvus_part,hold_slack_ns,0.00406
+corvus_part,hold_slack_ns,0.00197
 corvus_part,period_ns,1.176
-corvus_part,power_mw,31.5734
-corvus_part,setup_slack_ns,0.001687
-corvus_part,synth_cells,23249
-corvus_part,timed_endpoints,22908
-corvus_part,wire_length_um,222994
+corvus_part,power_mw,32.5011
+corvus_part,setup_slack_ns,0.0022
+corvus_part,synth_cells,28280
+corvus_part,timed_endpoints,22952
+corvus_part,wire_length_um,271610
 corvus_sf,bench_hit_latency_cycles,4
 corvus_sf,bench_lookups_per_cycle,1
 corvus_sf,bench_world_change_cycles,8197
