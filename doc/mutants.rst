@@ -91,70 +91,56 @@ the survivors above, for the reasons given there.
   fails in the round that sends its miss 26 cycles after the release: the
   way-0 line is not read again.
 
-3. Survivors of the last sign-off draw
-======================================
+3. Survivors caught since
+=========================
 
-The partition's draw on the RTL of commit 9205fe6 (run top_route_06,
-whole sign-off of the partition) caught 28 of 30 mutants (control 17 of
-20) and set survivor 20 aside. Survivor 95 is the one explained above.
-The four below have no explanation. A hand-made copy of each now fails a
-bench run, as the table says, but the sign-off draw has not been run again
-since, so each stays listed here until a draw catches it.
+The partition's draw on the RTL of commit 9205fe6 in run top_route_06
+caught 28 of 30 mutants (control 17 of 20) and left four survivors with no
+explanation, listed below. Bench cases were then added for each, and the
+same draw in run top_route_07 (whole sign-off of the partition, RTL of
+commit 9205fe6, bench of commit cd81a43) caught 30 of 30 (control 19 of
+20). Only survivor 95, explained above, remained, and survivor 20 was set
+aside as before.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 10 70 20
 
    * - Partition no.
-     - Mutant
+     - Mutant and the bench case that catches it
+     - Caught in top_route_07 by
    * - 5
      - corvus_part_lookup, ``~retire_covered`` stuck at 0 in the stage-L
        wait state. The term is ANDed with wake_fault, so a fill that
        fails in the cycle in which a waiting request is in stage L never
        marks that request for a fault, with or without a retirement. The
        request repeats its lookup, misses, and is answered from a second
-       read. Before, no request was in stage L in the cycle of a failed
-       fill. fault_in_lookup (+test=hazard) now puts a second request of
-       the missing line there. Twin trials with an OKAY read find the
-       offset at which it last waits for the fill, and the trial with
-       SLVERR at that offset requires fault = 1. A hand-made copy of
-       this mutant fails +test=hazard (seed 6) on every partition, at
-       the partition and the top level alike, with "verdicts 100a0c8b
-       and 4224bc8c of two requests that waited for a read of line
-       038000016 answered with SLVERR" on partition 0. The sign-off draw
-       has not been run again since.
+       read. fault_in_lookup puts a second request of the missing line
+       in stage L in the cycle of the failed fill. Twin trials with an
+       OKAY read find the offset at which it last waits for the fill, and
+       the trial with SLVERR at that offset requires fault = 1.
+     - +test=hazard, seed 6
    * - 30
      - corvus_part_miss, the stale bit of fill entry 6 set in every
-       cycle out of reset (the value below the reset branch stuck at 1).
-       A fill into entry 6 is then taken as requested before a drop, so
-       it is not installed and its waiting requests repeat their lookup.
-       Entry 6 is used only while entries 0 to 5 are outstanding, and a
-       repeated miss takes entry 6 again until one of them returns, so
-       the request waits for reads of other lines.
-       miss_beside_held_reads (+test=hazard) holds six reads of one
-       partition for 1,500 cycles and requires a seventh miss to be
-       answered within 200 cycles, and its line to hit afterwards. A
-       hand-made copy of this mutant fails +test=hazard (seed 6) on
-       every partition, at the partition and the top level alike, with
-       "line 03a000006 not answered within 200 cycles, with 6 reads
-       outstanding" on partition 0. The sign-off draw has not been run
-       again since.
+       cycle out of reset. A fill into entry 6 is then taken as requested
+       before a drop, so it is not installed and its waiting requests
+       repeat their lookup. Entry 6 is used only while entries 0 to 5 are
+       outstanding, so the request waits for reads of other lines.
+       miss_beside_held_reads holds six reads of one partition for 1,500
+       cycles and requires a seventh miss to be answered within 200
+       cycles, and its line to hit afterwards.
+     - +test=hazard, seed 6
    * - 98
      - corvus_part_hazard, hazard slot 5 is never taken as covered by a
-       retirement. fault_at_retirement (+test=hazard) sends one faulted
-       request per partition, which lands in one slot.
-       faults_around_retirement, added after this draw, holds ten
-       faulted requests inside and outside the range in the queue; a
-       hand-made copy of this mutant fails +test=hazard (seed 6) on every
-       partition. The sign-off draw has not been run again since.
+       retirement. faults_around_retirement holds ten faulted requests
+       inside and outside a retiring range in the queue.
+     - +test=hazard, seed 6
    * - 107
      - corvus_part_hazard, hazard slot 6 takes every granule at or above
-       the retiring range's first as covered. No faulted request below a
-       retiring range waited while it retired until
-       faults_around_retirement; a hand-made copy of this mutant fails
-       +test=hazard (seed 6) on every partition. The sign-off draw has not
-       been run again since.
+       the retiring range's first as covered. faults_around_retirement
+       has faulted requests below the range wait while it retires.
+     - +test=hazard, seed 6
 
-The coverage check of the same run reads lines 91 and 92 of
+The coverage check of run top_route_07 still reads lines 91 and 92 of
 corvus_part_hazard.sv as never run: a request that enters the queue
 already marked for a fault in the cycle of a retirement that covers it.
