@@ -382,38 +382,27 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Should the route still stop on a pin without an access point, that pin's
-# net loses its wires too and the route runs again, up to three times. The
-# message names the pin only in the log. As in the route stage, the router
-# ends with its iteration 6, before the stubborn-tiles iterations that ran
-# out of memory in run top_route_06.
-set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
-set stage_log $build_dir/logs/eco.log
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter 6 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} break
-  set handle [open $stage_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
-    error $message
-  }
-  set pin_name [lindex $pins end]
-  set split    [string last / $pin_name]
-  set inst     [[flow_block] findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "$message: no instance for $pin_name"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  utl::warn FLW 93 "detailed route stopped at $pin_name: net [$net getName] is routed again"
-  puts $changes "reroute [$net getName] after DRT-1231 at $pin_name"
-  # Only the net's wires go; its guides stay. In run top_route_06 the
-  # retry also ran the global router's incremental pass around the
-  # destroy; the detailed route then read 3,803 violations after its first
-  # pass, against 1,576 in the first attempt, and ended with 254.
-  if {[$net getWire] ne "NULL"} {
+# Every signal and clock wire goes and the detailed route starts again
+# from the guides. Over the routed wires, the router stopped on DRT-1231
+# (a pin without an access point) at a pin that no new cell was near
+# (entry_line_reg[317]/D in run top_route_06,
+# u_slice_pointers1.low_full_q_reg[0]/SE in top_route_07). A second call
+# in the same session, after that net's wires were destroyed, kept the 841
+# violations of the stopped pass through all six iterations. The route
+# stage, from guides, ends with none in about 35 minutes at 8 threads. As
+# there, the router ends with its iteration 6, before the stubborn-tiles
+# iterations that ran out of memory in run top_route_06.
+set destroyed 0
+foreach net [[flow_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
+utl::info FLW 94 "$destroyed nets' wires destroyed ahead of the detailed route"
+
+set_routing_layers -signal $design_signal_layers -clock $design_clock_layers
+detailed_route -droute_end_iter 6 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 flow_report_route_drc $build_dir/reports/eco_drc.rpt $build_dir/reports/eco_summary.txt
 check_antennas -report_file $build_dir/reports/eco_antennas.txt
 

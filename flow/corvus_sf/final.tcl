@@ -59,13 +59,21 @@ set final_setup_margin_ps 20.0
 set rvt_suffix _ASAP7_75t_[kit_cell_suffix RVT]
 set hold_swaps [dict create]
 set hold_short {}
+# The paths' pins are collected first: a path object read after a swap
+# has been rebuilt crashes the timer.
+set hold_ends {}
 foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
                 -slack_max $final_hold_margin_ps] {
-  set endpoint [get_property $path endpoint]
-  set points   [lreverse [get_property $path points]]
-  foreach point $points {
+  set pins {}
+  foreach point [lreverse [get_property $path points]] {
+    lappend pins [get_property $point pin]
+  }
+  lappend hold_ends [list [get_property $path endpoint] $pins]
+}
+foreach end $hold_ends {
+  lassign $end endpoint pins
+  foreach pin $pins {
     if {[get_property $endpoint slack_min] >= $final_hold_margin_ps} break
-    set pin [get_property $point pin]
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
     set cell   [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
