@@ -3226,6 +3226,178 @@ module corvus_sf_tb;
     memory_latency_max = 12;
   endtask
 
+  // Faulted requests leaving the hazard queue one per cycle while their
+  // tracker retires. On partition p a change of granule G is allocated, and
+  // twelve requests of G miss on G's table line X, whose read is held and
+  // then answered with SLVERR. The slices hold their credits until the walk
+  // has issued every line. The beat is let go a swept number of cycles after
+  // the credits, so that the twelve leave the queue at a different distance
+  // from the retirement in each trial. A request that left before the
+  // retirement takes the tracker's world with tracker = 1, and one still
+  // queued repeats its lookup and reads X again. The sweep ends at the first
+  // trial with both kinds, in which the retirement fell among the twelve. No
+  // request of G may leave with fault = 1, since a tracker covered it from
+  // its transfer on (Corvus-SF interface, sections 3.1 and 6.2).
+  localparam logic [33:0] REPLAY_LINES       = 34'h0_3C00_0000;
+  localparam int          REPLAY_MISSES      = 12;
+  localparam int          REPLAY_STEP        = 6;
+  localparam int          REPLAY_OFFSET_MOST = 60;
+
+  task automatic replay_trial(input int p, input logic [33:0] line, input int offset,
+                              output int tracked, output int repeated);
+    logic [51:0] address;
+    logic [51:0] pa [REPLAY_MISSES];
+    logic [39:0] granule;
+    logic [31:0] word;
+    logic [15:0] tag;
+    int          tracker;
+    int          id;
+    int          reads;
+    int          waited;
+    bit          found;
+    bit          held;
+    longint      credits;
+    longint      beat;
+    tracked  = 0;
+    repeated = 0;
+    settle(20000);
+    address = table_address(base_now(), {line, 6'd0});
+
+    // Non-secure G in X, which no cache holds
+    found = 0;
+    for (int slot = 0; slot < 64 && !found; slot++) begin
+      granule = {line, 6'(slot)};
+      found   = table_world(base_now(), granule) == WORLD_NONSECURE;
+    end
+    if (!found || line_reads(line) != 0) begin
+      fail($sformatf("replay at retirement, partition %0d: line %h has no non-secure granule or was read before", p, line));
+      return;
+    end
+    for (int k = 0; k < REPLAY_MISSES; k++) begin
+      pa[k] = {granule, 4'(k), 2'(p), 6'(k)};
+    end
+
+    // Change of G allocated, credits held
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_mode[slice]     = CREDIT_HELD;
+      slice_withhold[slice] = 1'b1;
+    end
+    tag = take_tag();
+    software_active++;
+    send_change(tag, granule, granule, WORLD_NONSECURE, WORLD_ROOT);
+    wait_allocated(tag, tracker);
+    if (tracker < 0) begin
+      software_active--;
+      fail($sformatf("replay at retirement, partition %0d: the change of granule %h was not allocated", p, granule));
+      return;
+    end
+    id = find_change(tag);
+    wait_cycles(2);
+
+    // Twelve misses of X with its read held
+    memory_hold_line   = address;
+    memory_hold_new    = 1'b1;
+    memory_hold_enable = 1'b1;
+    u_memory.fail_next_read(address);
+    watched_address = address;
+    watched_beats.delete();
+    answers.delete();
+    answer_logging[p] = 1;
+    reads = line_reads(line);
+    for (int k = 0; k < REPLAY_MISSES; k++) begin
+      pa_list[p].push_back(pa[k]);
+    end
+    waited = 0;
+    held   = 0;
+    while (!held && waited < FAULT_WAIT) begin
+      @(posedge clk);
+      waited++;
+      held = line_reads(line) == reads + 1 && pa_list[p].size() == 0 && !presented[p]
+             && inflight[p].size() == REPLAY_MISSES;
+    end
+
+    // Walk issued with every credit held
+    table_write_range(base_now(), granule, granule, WORLD_ROOT);
+    release_fifo.push_back(release_word(tag, tracker));
+    waited = 0;
+    while (changes[id].issued_cycle == NEVER && waited < FAULT_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    if (!held || changes[id].issued_cycle == NEVER || answers.size() != 0) begin
+      fail($sformatf("replay at retirement, partition %0d: %0d reads of line %h, %0d requests in flight, %0d answered, walk %s; the misses were not held",
+                     p, line_reads(line) - reads, line, inflight[p].size(), answers.size(),
+                     changes[id].issued_cycle == NEVER ? "not issued" : "issued"));
+    end
+
+    // Credits back, then the SLVERR beat offset cycles later
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_withhold[slice] = 1'b0;
+    end
+    credits = cycle;
+    wait_cycles(offset);
+    memory_hold_enable = 1'b0;
+    wait_done(tag);
+    software_active--;
+    settle(20000);
+    answer_logging[p] = 0;
+    watched_address   = '1;
+    beat = watched_beats.size() > 0 ? watched_beats[0] : NEVER;
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_mode[slice] = CREDIT_FULL;
+    end
+
+    // Tracker's world or a repeated lookup, never the fault
+    for (int k = 0; k < REPLAY_MISSES; k++) begin
+      if (!answers.exists(pa[k])) begin
+        fail($sformatf("replay at retirement, partition %0d: request %0d (pa %h) not answered", p, k, pa[k]));
+        continue;
+      end
+      word = answers[pa[k]].word;
+      if (word[VER_FAULT_BIT] || word[VER_WORLD_LSB +: 2] != WORLD_ROOT) begin
+        fail($sformatf("replay at retirement, partition %0d: verdict %h of request %0d (granule %h) in cycle %0d has world %0d tracker %0d fault %0d, SLVERR beat %0d, credits from %0d, done %0d; a request that a tracker covers from its transfer on never leaves with fault = 1, and one still in the hazard queue at the retirement repeats its lookup (Corvus-SF interface, sections 3.1 and 6.2)",
+                       p, word, k, granule, answers[pa[k]].answered, word[VER_WORLD_LSB +: 2], word[VER_TRACKER_BIT],
+                       word[VER_FAULT_BIT], beat, credits, changes[id].done_cycle));
+      end
+      if (word[VER_TRACKER_BIT]) begin
+        tracked++;
+      end else begin
+        repeated++;
+      end
+    end
+    $display("note: replay at retirement, partition %0d, offset %0d: SLVERR beat %0d, credits from %0d, done %0d, %0d with the tracker, %0d repeated",
+             p, offset, beat, credits, changes[id].done_cycle, tracked, repeated);
+  endtask
+
+  task automatic replay_at_retirement();
+    int tracked;
+    int repeated;
+    int trial;
+    bit straddled;
+    quiesce(20000);
+    readiness(READY_HIGH, 100);
+    memory_latency_min     = 4;
+    memory_latency_max     = 4;
+    memory_reorder         = 1'b0;
+    memory_arready_percent = 100;
+    trial = 0;
+
+    for (int p = 0; p < 4; p++) begin
+      straddled = 0;
+      for (int offset = 0; offset <= REPLAY_OFFSET_MOST && !straddled; offset += REPLAY_STEP) begin
+        replay_trial(p, REPLAY_LINES + 34'(trial), offset, tracked, repeated);
+        trial++;
+        straddled = tracked > 0 && repeated > 0;
+      end
+      if (!straddled) begin
+        fail($sformatf("replay at retirement, partition %0d: no offset up to %0d put the retirement among the %0d replays",
+                       p, REPLAY_OFFSET_MOST, REPLAY_MISSES));
+      end
+    end
+    memory_latency_max = 12;
+  endtask
+
   task automatic test_hazard();
     logic [51:0] line_address;
     int          reads;
@@ -3343,6 +3515,9 @@ module corvus_sf_tb;
     join
     fork
       miss_beside_held_reads();
+    join
+    fork
+      replay_at_retirement();
     join
   endtask
 
