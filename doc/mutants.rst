@@ -63,11 +63,10 @@ default seed.
        arrival meet, and the last slot's shift is not used. This is read
        from the slot accounting of the RTL; no tool proved it.
    * - top 110
-     - corvus_command_queue, command_ready for a change is not gated by
-       the synchronised core reset.
-     - command_ready then falls one cycle after the reset acts, from its
-       registered term. It is still closed within five cycles of rst_n
-       falling (interface, section 1).
+     - In the draw on the RTL of commit 9205fe6, number 110 is a mutant of
+       corvus_part_hazard in partition 0. The command-queue mutant that an
+       older draw gave this number is not in that draw.
+     - A bench case catches it (section 3).
 
 2. Bench runs added for these survivors
 =======================================
@@ -144,3 +143,30 @@ aside as before.
 The coverage check of run top_route_07 still reads lines 91 and 92 of
 corvus_part_hazard.sv as never run: a request that enters the queue
 already marked for a fault in the cycle of a retirement that covers it.
+
+The top-level draw on the RTL of commit 9205fe6 leaves three survivors:
+top 12 and top 91, which section 1 explains, and top 110. The bench case
+for top 110 is listed below. A copy of the mutant written by hand into
+corvus_part_hazard.sv, and so present in all four partitions, fails the run
+named in the table at the partition level and at the top level. The
+sign-off draw has not been run again with this case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - Top no.
+     - Mutant and the bench case that catches it
+     - Hand-made copy fails
+   * - 110
+     - corvus_part_hazard in partition 0, ``~covered[i]`` stuck at 1 in the
+       fault bit that a slot passes to the replay register. A request
+       marked for a fault that is chosen for the replay register in the
+       cycle of a retirement covering it keeps the fault, and leaves with
+       fault = 1 instead of repeating its lookup. replay_at_retirement
+       queues twelve requests of one granule of a change, answers their
+       read with SLVERR, and lets the beat go a swept number of cycles
+       after the slices return their credits. The sweep stops at the first
+       trial in which some requests take the tracker's world and the rest
+       repeat their lookup. No request of the granule may have fault = 1.
+     - +test=hazard, seed 6, both levels
