@@ -68,10 +68,9 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# The partition is built to GDS and views while the top is laid out on the
-# partition's early views up to its detailed route. The partition is then
-# signed off, since the top's levels check reads that run, and the top's
-# ECO and final stages run on the final views. Every step runs, and a miss
+# The partition is built to GDS and views, and the top's layout up to its
+# detailed route follows on those views. The partition is then signed off,
+# since the top's levels check reads that run. Every step runs, and a miss
 # listed in signoff/pending counts as open.
 signoff:
 	@rm -f build/checks/summary

@@ -25,21 +25,18 @@ TOP_RTL      ?= $(shell $(FLOW_PYTHON) -c 'import json, fnmatch; \
   if not fnmatch.fnmatch(f, "rtl/part/*")))')
 TOP_STUB     := $(TOP)/corvus_part_stub.sv
 
-# Partition abstract from the partition's own flow. The stages up to the
-# detailed route read its early views (flow/flow.mk), so that the top is
-# laid out while the partition is routed; the ECO and final stages read
-# the final views and balance the partitions' clock and mend hold on them.
+# Partition abstract and views from the partition's final stage, for
+# every stage of the top. The early views (flow/flow.mk) are not used: the
+# top's database keeps the abstract that its floorplan read, and in run
+# top_route_07 the early one, whose obstructions start 2.137 um above the
+# south edge where the final one's start at 0.133, let top wires into the
+# partition's own wiring there (3 shorts in sign-off's LVS) and failed
+# sign-off's compare of the partition's LEF.
 PART_LEF       ?= $(PART)/corvus_part.lef
 PART_LIB       ?= $(PART)/corvus_part_%s.lib
 PART_LIBS      := $(foreach corner,SS FF,$(subst %s,$(corner),$(PART_LIB)))
-PART_EARLY_LEF ?= $(PART)/early/corvus_part.lef
-PART_EARLY_LIB ?= $(PART)/early/corvus_part_%s.lib
-PART_EARLY_LIBS := $(foreach corner,SS FF,$(subst %s,$(corner),$(PART_EARLY_LIB)))
 
 TOP_ENV       = BLOCK=corvus_sf BUILD_DIR=$(TOP) KIT_DIR=$(FLOW_KIT) \
-                PART_LEF=$(PART_EARLY_LEF) PART_LIB=$(PART_EARLY_LIB) \
-                THREADS=$(TOP_THREADS) YOSYS_MAX_THREADS=$(TOP_THREADS)
-TOP_ENV_FINAL = BLOCK=corvus_sf BUILD_DIR=$(TOP) KIT_DIR=$(FLOW_KIT) \
                 PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) \
                 THREADS=$(TOP_THREADS) YOSYS_MAX_THREADS=$(TOP_THREADS)
 
@@ -47,7 +44,7 @@ TOP_COMMON   := flow/kit/asap7.tcl flow/corvus_sf/setup.tcl $(KIT_DONE)
 TOP_SCRIPTS  := $(TOP_STAGE) flow/lib/common.tcl flow/lib/scan.tcl \
                 flow/corvus_sf/flow.sdc flow/corvus_sf/constraints.sdc \
                 /opt/signoff/sdc.tcl
-TOP_STAGES   := $(TOP_SCRIPTS) $(PART_EARLY_LEF) $(PART_EARLY_LIBS)
+TOP_STAGES   := $(TOP_SCRIPTS) $(PART_LEF) $(PART_LIBS)
 
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -97,30 +94,14 @@ TOP_EXTRA_place     := flow/lib/image.py
 TOP_EXTRA_cts       := flow/corvus_sf/clock.tcl
 TOP_EXTRA_grt       := flow/corvus_sf/clock.tcl
 TOP_EXTRA_eco       := flow/corvus_sf/clock.tcl
-TOP_OR_STAGES       := floorplan pdn place scan cts grt route
-TOP_FINAL_STAGES    := eco final
+TOP_OR_STAGES       := floorplan pdn place scan cts grt route eco final
 
 $(foreach stage,$(TOP_OR_STAGES),$(eval \
   $(TOP)/$(stage).inputs: $(TOP)/$(TOP_INPUT_$(stage)) $(FLOW_FORCE) ; \
 	@$(FLOW_STAMP) $$@ $$< flow/corvus_sf/$(stage).tcl $(TOP_EXTRA_$(stage)) $(TOP_STAGES) \
 	  $(TOP_COMMON) -- "$(OPENROAD_VERSION)"))
 
-# The top's database holds the partition's early abstract, whose size and
-# pins must equal the final one's. Their obstructions differ at the edge:
-# the final one also covers the partition's wires from its south-edge pins
-# to its core, from 0.133 um above that edge where the early one starts at
-# 2.137 um (run top_route_06). The top's wires that meet the partition's
-# there are judged by sign-off's DRC and LVS of the merged layout.
-ABSTRACT_PINS = sed '/^  OBS/,/^  END$$$$/d'
-
-$(TOP)/floorplan.inputs: $(PART_EARLY_LEF) $(PART_EARLY_LIBS)
-
-$(foreach stage,$(TOP_FINAL_STAGES),$(eval \
-  $(TOP)/$(stage).inputs: $(TOP)/$(TOP_INPUT_$(stage)) $(PART_LEF) $(PART_LIBS) $(PART_EARLY_LEF) $(FLOW_FORCE) ; \
-	@cmp <($(ABSTRACT_PINS) $(PART_EARLY_LEF)) <($(ABSTRACT_PINS) $(PART_LEF)) || \
-	  { echo "top.mk: the partition's early abstract has other pins or size than its final one"; exit 1; } ; \
-	$(FLOW_STAMP) $$@ $$< flow/corvus_sf/$(stage).tcl $(TOP_EXTRA_$(stage)) $(TOP_SCRIPTS) \
-	  $(PART_LEF) $(PART_LIBS) $(TOP_COMMON) -- "$(OPENROAD_VERSION)"))
+$(TOP)/floorplan.inputs: $(PART_LEF) $(PART_LIBS)
 
 $(TOP)/floorplan.odb $(TOP)/pdn.odb $(TOP)/scan.odb $(TOP)/cts.odb \
 $(TOP)/route.odb: $(TOP)/%.odb: $(TOP)/%.inputs
@@ -131,7 +112,7 @@ $(TOP)/route.odb: $(TOP)/%.odb: $(TOP)/%.inputs
 
 $(TOP)/eco.odb $(TOP)/final.odb: $(TOP)/%.odb: $(TOP)/%.inputs
 	FLOW_TARGET=$@ $(FLOW_RUN) $(TOP)/logs/$*.log \
-	  env $(TOP_ENV_FINAL) THREADS=$(or $(TOP_THREADS_$*),$(TOP_THREADS)) STAGE=$* \
+	  env $(TOP_ENV) THREADS=$(or $(TOP_THREADS_$*),$(TOP_THREADS)) STAGE=$* \
 	  openroad -threads $(or $(TOP_THREADS_$*),$(TOP_THREADS)) -no_splash -exit $(TOP_STAGE)
 	@cat $(TOP)/reports/$*_*.txt 2>/dev/null | grep -E '^(cells|utilization|wns|tns|hold|setup|insertion|skew|drc)' || true
 

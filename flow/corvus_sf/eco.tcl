@@ -301,9 +301,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # Drivers over the slew limit on the routed parasitics: a buffer takes the
 # next drive strength of its flavour, and any other driver gets an SLVT
 # buffer halfway along the wire to its far load.
+#
+# The drivers are chosen at 80% of the kit's 320 ps limit, since the
+# detailed route below starts again from the guides and lays other wires:
+# in run top_route_07, 19 pins that this step had not seen read up to 376
+# ps at SS after it.
+set_max_transition 256 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
+set_max_transition 320 [current_design]
 set drivers [dict create]
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
