@@ -52,7 +52,7 @@ set changes   [open $build_dir/reports/eco_changes.txt w]
 # the top's and their paths into the top miss hold. Delay buffers go in
 # front of the partition root until the two means lie within the window.
 # Their nets have no parasitics until routed, which adds well under 1 ps.
-set_routing_layers -signal $design_global_layers -clock $design_clock_layers
+set_routing_layers -signal $design_global_layers -clock $design_global_clock_layers
 dict for {layer adjustment} $design_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

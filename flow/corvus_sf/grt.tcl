@@ -8,7 +8,7 @@ flow_read_constraints flow/corvus_sf/flow.sdc
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-set_routing_layers -signal $design_global_layers -clock $design_clock_layers
+set_routing_layers -signal $design_global_layers -clock $design_global_clock_layers
 dict for {layer adjustment} $design_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

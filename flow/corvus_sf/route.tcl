@@ -74,7 +74,7 @@ for {set round 1} {$round <= $route_rounds && $before > 0} {incr round} {
   file copy -force $drc_file $build_dir/reports/route_drc_$round.rpt
   utl::info FLW 61 [format "route round %d: %d violations, %d nets routed again: %s" \
                       $round $before [llength $nets] [join [lmap net $nets {$net getName}] " "]]
-  set_routing_layers -signal $design_global_layers -clock $design_clock_layers
+  set_routing_layers -signal $design_global_layers -clock $design_global_clock_layers
   dict for {layer adjustment} $design_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }

@@ -35,33 +35,22 @@ set design_macro_halo   1.08
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The partitions obstruct M1 to M6, so over them only M7 (vertical) and
-# M8 (horizontal) are free, and every horizontal top wire otherwise runs
-# in a 12 um channel. The global router takes the top layer of its range
-# as blocked over a partition, since the partition obstructs the layer
-# below it; its range therefore ends at M8. Signals and clocks both route
-# up to M8: with M8 held for power, clock nets from the column to the west
-# edge channel ran round u_part0 through the west arm, and the top's flops
-# were clocked 498 to 758 ps at SS on global-route parasitics; with half of
-# M8's free tracks open they were clocked 517 to 631 ps, and with a quarter
-# 557 to 803 ps (run top_route_05). The one-read-per-line compare of the
-# second-level cache added about 1,300 synthesized cells; the west arm then
-# carried 379 overflowing gcells on M6 with 5% held back, and with 15% of
-# M2 and none of M4 and M6 held back the global route leaves no overflow
-# (runs top_route_04 and top_route_05).
-set design_signal_layers M2-M8
-set design_global_layers M2-M8
-set design_clock_layers  M5-M8
-#
-# M8's supply straps are 1.8 um wide with 2.2 um between them, and the
-# kit's wide-metal rule keeps a wire 1.0 um from such a strap over a
-# parallel run of 1.8 um, so each gap holds two signal tracks, about 7% of
-# the tracks that the global router finds free. At half of them (run
-# top_route_06) 57 signal nets took M8, and 6 of the detailed route's 7
-# violations lay beside its straps. At 0.93 the global route still leaves
-# no overflow, 26 signal nets keep M8 guides, and from the same tree the
-# top flops are clocked at 526 ps at SS where they were at 531.
-set design_layer_adjustments {M2 0.15 M3 0.30 M4 0.00 M5 0.15 M6 0.00 M7 0.15 M8 0.93}
+# The top routes on M1 to M7; M8 and M9 carry power only (Corvus-SF
+# specification, floorplan). The partitions obstruct M1 to M6, so over
+# them only M7 (vertical) is free, and every horizontal top wire runs in a
+# 12 um channel. The global router takes the top layer of its range as
+# blocked over a partition, since the partition obstructs the layer below
+# it, so its ranges end at M8 with M8's capacity held back whole, while the
+# detailed router's end at M7. Run top_route_07 had routed 50 nets on M8,
+# which sign-off's routing check rejects, and the wide-metal rule beside
+# the M8 straps leaves about 7% of their gaps' tracks usable anyway. With
+# 15% of M2 and none of M4 and M6 held back, the global route of runs
+# top_route_04 to top_route_07 left no overflow.
+set design_signal_layers       M2-M7
+set design_clock_layers        M5-M7
+set design_global_layers       M2-M8
+set design_global_clock_layers M5-M8
+set design_layer_adjustments {M2 0.15 M3 0.30 M4 0.00 M5 0.15 M6 0.00 M7 0.15 M8 1.00}
 set design_overflow_limit    20
 set design_congestion_passes 30
 
