@@ -24,6 +24,13 @@ start=$(date +%s)
 status=$?
 elapsed=$(( $(date +%s) - start ))
 
+# A step that exits 0 without writing its output failed too: the global
+# route, which runs in a GUI session, has exited 0 after an error.
+if [ -n "$target" ] && [ $status -eq 0 ] && ! [ "$target" -nt "$target.partial" ]; then
+  echo "run.sh: $target was not written" >>"$log"
+  status=1
+fi
+
 if [ -n "$target" ]; then
   if [ $status -eq 0 ]; then
     rm -f "$target.partial"
