@@ -3228,23 +3228,23 @@ module corvus_sf_tb;
 
   // Faulted requests leaving the hazard queue one per cycle while their
   // tracker retires. On partition p a change of granule G is allocated, and
-  // twelve requests of G miss on G's table line X, whose read is held and
-  // then answered with SLVERR. The slices hold their credits until the walk
-  // has issued every line. The beat is let go a swept number of cycles after
-  // the credits, so that the twelve leave the queue at a different distance
-  // from the retirement in each trial. A request that left before the
-  // retirement takes the tracker's world with tracker = 1, and one still
-  // queued repeats its lookup and reads X again. The sweep ends at the first
-  // trial with both kinds, in which the retirement fell among the twelve. No
-  // request of G may leave with fault = 1, since a tracker covered it from
-  // its transfer on (Corvus-SF interface, sections 3.1 and 6.2).
-  localparam logic [33:0] REPLAY_LINES       = 34'h0_3C00_0000;
-  localparam int          REPLAY_MISSES      = 12;
-  localparam int          REPLAY_STEP        = 6;
-  localparam int          REPLAY_OFFSET_MOST = 60;
+  // sixteen requests of G, as many as the hazard queue holds, miss on G's
+  // table line X, whose read is held and then answered with SLVERR. The
+  // slices hold their credits until the walk has issued every line. The beat
+  // and the credits are let go a swept number of cycles apart, so that the
+  // sixteen leave the queue at a different distance from the retirement in
+  // each trial. A request that left before the retirement takes the
+  // tracker's world with tracker = 1, and one still queued repeats its lookup
+  // and reads X again. No request of G may leave with fault = 1, since a
+  // tracker covered it from its transfer on (Corvus-SF interface, sections
+  // 3.1 and 6.2).
+  localparam logic [33:0] REPLAY_LINES        = 34'h0_3C00_0000;
+  localparam int          REPLAY_MISSES       = 16;
+  localparam int          REPLAY_OFFSET_LEAST = -3;
+  localparam int          REPLAY_OFFSET_MOST  = 60;
 
-  task automatic replay_trial(input int p, input logic [33:0] line, input int offset,
-                              output int tracked, output int repeated);
+  task automatic replay_trial(input int p, input logic [33:0] line, input int offset, input int lag,
+                              output int tracked, output int repeated, output longint distance);
     logic [51:0] address;
     logic [51:0] pa [REPLAY_MISSES];
     logic [39:0] granule;
@@ -3260,6 +3260,7 @@ module corvus_sf_tb;
     longint      beat;
     tracked  = 0;
     repeated = 0;
+    distance = 0;
     settle(20000);
     address = table_address(base_now(), {line, 6'd0});
 
@@ -3294,7 +3295,7 @@ module corvus_sf_tb;
     id = find_change(tag);
     wait_cycles(2);
 
-    // Twelve misses of X with its read held
+    // Sixteen misses of X with its read held
     memory_hold_line   = address;
     memory_hold_new    = 1'b1;
     memory_hold_enable = 1'b1;
@@ -3331,19 +3332,29 @@ module corvus_sf_tb;
                      changes[id].issued_cycle == NEVER ? "not issued" : "issued"));
     end
 
-    // Credits back, then the SLVERR beat offset cycles later
+    // Credits back and the SLVERR beat let go offset cycles apart, the beat
+    // first for a negative offset. The read port takes a beat only in some
+    // cycles, so lag moves both by one cycle against it.
+    wait_cycles(lag);
+    if (offset < 0) begin
+      memory_hold_enable = 1'b0;
+      wait_cycles(-offset);
+    end
     for (int slice = 0; slice < 4; slice++) begin
       slice_withhold[slice] = 1'b0;
     end
     credits = cycle;
-    wait_cycles(offset);
-    memory_hold_enable = 1'b0;
+    if (offset >= 0) begin
+      wait_cycles(offset);
+      memory_hold_enable = 1'b0;
+    end
     wait_done(tag);
     software_active--;
     settle(20000);
     answer_logging[p] = 0;
     watched_address   = '1;
-    beat = watched_beats.size() > 0 ? watched_beats[0] : NEVER;
+    beat     = watched_beats.size() > 0 ? watched_beats[0] : NEVER;
+    distance = beat - credits;
     for (int slice = 0; slice < 4; slice++) begin
       slice_mode[slice] = CREDIT_FULL;
     end
@@ -3366,15 +3377,21 @@ module corvus_sf_tb;
         repeated++;
       end
     end
-    $display("note: replay at retirement, partition %0d, offset %0d: SLVERR beat %0d, credits from %0d, done %0d, %0d with the tracker, %0d repeated",
-             p, offset, beat, credits, changes[id].done_cycle, tracked, repeated);
+    $display("note: replay at retirement, partition %0d, offset %0d, lag %0d: SLVERR beat %0d, credits from %0d, done %0d, %0d with the tracker, %0d repeated",
+             p, offset, lag, beat, credits, changes[id].done_cycle, tracked, repeated);
   endtask
 
   task automatic replay_at_retirement();
-    int tracked;
-    int repeated;
-    int trial;
-    bit straddled;
+    int     tracked;
+    int     repeated;
+    int     trial;
+    int     mixed;
+    int     repeated_at [longint];
+    longint distance;
+    longint nearest_all;
+    longint farthest_none;
+    longint gap;
+    bit     every_lag_repeated;
     quiesce(20000);
     readiness(READY_HIGH, 100);
     memory_latency_min     = 4;
@@ -3383,16 +3400,51 @@ module corvus_sf_tb;
     memory_arready_percent = 100;
     trial = 0;
 
+    // From a beat ahead of the credits, where every request leaves before
+    // the retirement, to offsets where every request is still queued at it.
+    // Each trial is checked, and every distance from beat to credits in
+    // between must have been tried, so that the retirement meets each of
+    // the sixteen replays in some trial.
     for (int p = 0; p < 4; p++) begin
-      straddled = 0;
-      for (int offset = 0; offset <= REPLAY_OFFSET_MOST && !straddled; offset += REPLAY_STEP) begin
-        replay_trial(p, REPLAY_LINES + 34'(trial), offset, tracked, repeated);
-        trial++;
-        straddled = tracked > 0 && repeated > 0;
+      mixed = 0;
+      repeated_at.delete();
+      every_lag_repeated = 0;
+      for (int offset = REPLAY_OFFSET_LEAST; offset <= REPLAY_OFFSET_MOST && !every_lag_repeated; offset++) begin
+        every_lag_repeated = 1;
+        for (int lag = 0; lag < 2; lag++) begin
+          replay_trial(p, REPLAY_LINES + 34'(trial), offset, lag, tracked, repeated, distance);
+          trial++;
+          repeated_at[distance] = repeated;
+          every_lag_repeated &= tracked == 0;
+          if (tracked > 0 && repeated > 0) begin
+            mixed++;
+          end
+        end
       end
-      if (!straddled) begin
-        fail($sformatf("replay at retirement, partition %0d: no offset up to %0d put the retirement among the %0d replays",
-                       p, REPLAY_OFFSET_MOST, REPLAY_MISSES));
+      nearest_all   = NEVER;
+      farthest_none = -NEVER;
+      foreach (repeated_at[d]) begin
+        if (repeated_at[d] == REPLAY_MISSES && d < nearest_all) begin
+          nearest_all = d;
+        end
+        if (repeated_at[d] == 0 && d > farthest_none) begin
+          farthest_none = d;
+        end
+      end
+      gap = NEVER;
+      if (farthest_none != -NEVER && nearest_all != NEVER) begin
+        for (longint d = farthest_none + 1; d < nearest_all && gap == NEVER; d++) begin
+          if (!repeated_at.exists(d)) begin
+            gap = d;
+          end
+        end
+      end
+      $display("note: replay at retirement, partition %0d: %0d trials with the retirement among the %0d replays, beat %0d to %0d cycles after the credits",
+               p, mixed, REPLAY_MISSES, farthest_none, nearest_all);
+      if (nearest_all == NEVER || farthest_none == -NEVER || gap != NEVER || mixed == 0) begin
+        fail($sformatf("replay at retirement, partition %0d: offsets %0d to %0d gave %0d trials with the retirement among the %0d replays, none repeated with the beat up to %0d cycles after the credits, all repeated from %0d cycles, first distance not tried %0d",
+                       p, REPLAY_OFFSET_LEAST, REPLAY_OFFSET_MOST, mixed, REPLAY_MISSES, farthest_none, nearest_all,
+                       gap));
       end
     end
     memory_latency_max = 12;
