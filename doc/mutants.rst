@@ -146,10 +146,13 @@ already marked for a fault in the cycle of a retirement that covers it.
 
 The top-level draw on the RTL of commit 9205fe6 leaves three survivors:
 top 12 and top 91, which section 1 explains, and top 110. The bench case
-for top 110 is listed below. A copy of the mutant written by hand into
-corvus_part_hazard.sv, and so present in all four partitions, fails the run
-named in the table at the partition level and at the top level. The
-sign-off draw has not been run again with this case.
+for top 110 is listed below. Its first form caught a hand-made copy of the
+mutant that changed every hazard slot, but the draw in run top_route_07
+(whole sign-off of the top) still left top 110 alive. The drawn mutant
+changes slot 12 of partition 0 alone, while the case's twelve requests took
+slots 0 to 11, and its sweep stopped at the first trial in which the
+retirement fell among the replays. The case was then extended as the table
+says. The sign-off draw has not been run again since.
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +163,48 @@ sign-off draw has not been run again with this case.
      - Hand-made copy fails
    * - 110
      - corvus_part_hazard in partition 0, ``~covered[i]`` stuck at 1 in the
-       fault bit that a slot passes to the replay register. A request
-       marked for a fault that is chosen for the replay register in the
-       cycle of a retirement covering it keeps the fault, and leaves with
-       fault = 1 instead of repeating its lookup. replay_at_retirement
-       queues twelve requests of one granule of a change, answers their
-       read with SLVERR, and lets the beat go a swept number of cycles
-       after the slices return their credits. The sweep stops at the first
-       trial in which some requests take the tracker's world and the rest
-       repeat their lookup. No request of the granule may have fault = 1.
+       fault bit that slot 12 alone passes to the replay register (the
+       mutated term is ANDed with bit 12 of ready_select). A request in
+       slot 12 marked for a fault that is chosen for the replay register
+       in the cycle of a retirement covering it keeps the fault, and
+       leaves with fault = 1 instead of repeating its lookup.
+       replay_at_retirement queues sixteen requests of one granule of a
+       change, which fill the hazard queue, and answers their read with
+       SLVERR. Each trial lets the beat and the slices' credits go a set
+       number of cycles apart. The offset runs in single cycles from the
+       beat ahead of the credits, where every request takes the tracker's
+       world, to the first offset at which every request repeats its
+       lookup, and each offset is tried at two phases of the read port,
+       which takes a beat only in some cycles. Every trial is checked: no
+       request of the granule may have fault = 1, and each leaves with the
+       new world. The case also fails when some distance from beat to
+       credits between those two ends was not tried.
      - +test=hazard, seed 6, both levels
+
+On unmodified RTL every partition runs 38 trials, at every distance from
+the beat 2 cycles ahead of the credits to 16 cycles after them. Every
+request takes the tracker's world up to a distance of 0, and every request
+repeats its lookup from 16. The 30 trials in between have every count from
+15 down to 1 of requests taking the tracker's world, so the retirement
+falls after each number of replays. The sweep lengthens the run from 0.9 s
+to 1.5 s.
+
+A copy of the mutant for slot 12 alone, written by hand into
+corvus_part_hazard.sv (``~covered[i] | (i == 12)``) and so present in all
+four partitions, fails +test=hazard with seed 6 at the partition level and
+at the top level (BENCH FAIL, 16 failures at each level). In each
+partition, the two trials with the beat 4 cycles after the credits, in
+which twelve requests take the tracker's world, fail with request 12
+leaving with fault = 1, for example:
+
+.. code-block:: text
+
+   replay at retirement, partition 0: verdict 10d01d51 of request 12
+   (granule 0f000002c6) in cycle 25147 has world 0 tracker 0 fault 1,
+   SLVERR beat 25126, credits from 25122, done 25146
+
+Copies for slot 0 alone and for slot 15 alone were run only as
++test=hazard with seed 6, in a build of the testbench outside the sign-off
+tool. Both fail in every partition: slot 0 in the trials with the beat 16
+cycles after the credits, and slot 15 in those with the beat 1 cycle after
+them.
