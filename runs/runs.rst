@@ -179,3 +179,14 @@ the stage that measures them.
      - partition 0; top 7 after route, 254 after ECO (router)
      - partition 33,904 (final, with taps); top 32,975 (final)
      - top 80.1% of the channels (final)
+   * - top_route_07
+     - 9205fe6
+     - corvus_part and corvus_sf
+     - partition: ECO with near clock leaves and SLVT late clocks, final stage's clock leaf flavours (commits 4f24e62, 9d5cbff), whole sign-off PASS; top first pass: M8 at 0.93, routed and ECO routed again from guides to 0 violations, whole sign-off fails routing (M8), macros, lvs and drc (early abstract), electrical and clocks (slew); second pass on M1 to M7 and the final views: global route 0 overflow with M2 not held back, detailed route 674 violations in the west channel after iteration 6; no sign-off
+     - partition +2.2 (sign-off); top +19.2 (sign-off, first pass)
+     - 0
+     - partition +2.0 (FF, sign-off); top +3.6 (FF, sign-off, first pass)
+     - 0 (first pass); 162 at 15% of M2 held back, 0 with none (second pass)
+     - partition 0; top 0 (router) and 34 (sign-off deck) in the first pass, 674 (router) in the second
+     - partition 33,915; top 33,096 (first pass)
+     - partition 52.3%; top 80.1% of the channels (first pass)

@@ -17,16 +17,16 @@ corvus_part,wire_length_um,271610
 corvus_sf,bench_hit_latency_cycles,4
 corvus_sf,bench_lookups_per_cycle,1
 corvus_sf,bench_world_change_cycles,8197
-corvus_sf,cell_area_um2,5403.3
-corvus_sf,core_area_um2,89715.3
-corvus_sf,die_area_um2,90209.7
+corvus_sf,cell_area_um2,5688.63
+corvus_sf,core_area_um2,97656.4
+corvus_sf,die_area_um2,98171.7
 corvus_sf,excepted_endpoints,224
 corvus_sf,exceptions,10
-corvus_sf,hold_slack_ns,0.002392
+corvus_sf,hold_slack_ns,0.00357
 corvus_sf,max_delays_ns,1.176
 corvus_sf,period_ns,1.176
-corvus_sf,power_mw,166.525
-corvus_sf,setup_slack_ns,0.03479
-corvus_sf,synth_cells,24267
-corvus_sf,timed_endpoints,38422
-corvus_sf,wire_length_um,372685
+corvus_sf,power_mw,172.934
+corvus_sf,setup_slack_ns,0.019191
+corvus_sf,synth_cells,25581
+corvus_sf,timed_endpoints,38520
+corvus_sf,wire_length_um,407191

@@ -18,7 +18,7 @@ power straps.
 
 ## Status
 
-Neither level is **signed off** on the current RTL.
+The partition is **signed off** on the current RTL. The top is not.
 
 - RTL: commit c3aba0a repaired three faults of the top (an L2 install
   stopped by an unrelated drop left a way valid over old data; several
@@ -26,32 +26,31 @@ Neither level is **signed off** on the current RTL.
   across a table-base write could take its address from two bases), and
   commit 9205fe6 one of the partition (a request answered by a failed
   fill left with a fault after a tracker covering it had retired), each
-  with a bench check that fails on the RTL before it. The bench passes at
-  both levels on the RTL of commit 9205fe6 and the bench of commit
-  30cfff5 (lock, design and bench checks of `signoff run`), and the
-  four-state reset test passes.
-- Partition (`corvus_part`), run top_route_06: routed with 0 router
-  violations, but its whole `signoff` run fails slack (setup -3.6 ps at SS
-  on six pin registers of inputs, hold -13.6 ps at FF on clear_reg) and
-  clocks (75.0 ps clock slew at clear_reg, against 60). The ECO stage's
-  move of three pin registers beside their drivers (commit 4b68778) mended
-  clear_reg's setup (-36.2 ps before) but left its clock pin at the end of
-  a long leaf wire.
-- Top (`corvus_sf`), run top_route_06: laid out on the partition's early
-  views. Global route left no overflow, setup +0.9 ps at SS after repair.
-  The detailed route stops after its sixth iteration, before the
-  router's stubborn-tiles iterations, which ran out of memory on this
-  48 GB machine; it leaves 7 violations (M8 spacing to the supply straps
-  and minimum step, one V7 cut, one M5 spacing to u_part0).
-  Its ECO stage's route, restarted after a pin-access stop (DRT-1231),
-  routed the whole top again and ended at iteration 6 with 254
-  violations; the final stage reads setup +24.7 ps at SS and hold +4.5
-  ps at FF in the flow. No sign-off, flat timing, top IR or scan shift
-  was run on this RTL.
-- The top figures in the table below, and runs make_signoff_02 and
-  make_signoff_03, are of the top's RTL of commit f4f9ba9 and the
-  partition's before commit 9205fe6. They no longer describe the current
-  design and are kept as the last measured reference.
+  with a bench check that fails on the RTL before it. Both levels are
+  frozen at 9205fe6.
+- Partition (`corvus_part`), run top_route_07: the whole `signoff` run
+  says SIGNOFF PASS (27 checks passed, the rest not applicable), with
+  setup +2.2 ps at SS and hold +2.0 ps at FF. Its figures are in
+  `runs/signoff.csv`. The project's own checks on it (targets, scan
+  shift, four-state reset) pass.
+- Top (`corvus_sf`), run top_route_07: not signed off. Its first pass
+  (signals and clock on M8, floorplan on the partition's early abstract)
+  routed to 0 router violations and met setup (+19.2 ps at SS) and hold
+  (+3.6 ps at FF) in sign-off, but the whole `signoff` run failed routing
+  (50 nets on M8, where the specification allows the top M1 to M7 only),
+  macros and lvs (the early abstract let top wires into the partition's
+  own wiring along its south edge: 3 shorts), drc (34 markers there),
+  electrical (19 pins over the slew limit) and clocks (61.6 ps of clock
+  slew, limit 60). The second pass, on M1 to M7 and the final views,
+  leaves no global-route overflow but 674 detailed-route violations in
+  the west arm of the horizontal channel, which must carry the wiring
+  that M8 had taken over the partitions.
+- Flat timing through both levels (make check-flat-timing, on the first
+  top layout of run top_route_07) misses hold at FF by up to 7.5 ps on 23
+  endpoints: paths from the top's flush_data registers into u_part3's
+  pin registers, and one path inside u_part0 to its tag SRAM's address
+  (-2.5 ps flat, +2.0 ps in the partition's own sign-off). Setup, skew
+  and insertion delay pass there.
 
 The ECO stages of both levels (`flow/corvus_part/eco.tcl`,
 `flow/corvus_sf/eco.tcl`) are stages of the flow, not patches, and run
@@ -75,31 +74,30 @@ commit message, and CI runs coverage as well as the bench and mutants.
 
 ## Targets and results
 
-Each figure below names the run that made it. Slack is at SS (0.63 V,
-100 C) with 5% OCV and the specification's uncertainty; hold is at FF.
-Slack, hold and flat-timing figures are estimates (typical-only macro
-views, derated by 10%). The figures of runs part_eco_01, make_signoff_02
-and make_signoff_03 are of the RTL of commit f4f9ba9, before the repairs
-of commits c3aba0a and 9205fe6; run top_route_06, on the current RTL,
-did not reach sign-off at either level.
+Each figure below names the run that made it. All are of the RTL of
+commit 9205fe6. Slack is at SS (0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty; hold is at FF. Slack, hold and flat-timing
+figures are estimates (typical-only macro views, derated by 10%). The
+top's figures are of the first pass of run top_route_07, whose sign-off
+failed (see Status); the partition's are of its passing sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle, each partition | at least 1.0 | 1.0 | bench workload, part_eco_01 sign-off |
-| Hit latency | at most 5 edges | 4 | bench workload, part_eco_01 sign-off |
-| 2 MB world change | at most 8,256 cycles | 8,197 | bench workload, part_eco_01 sign-off |
-| Placed cells | about 114,000 | 146,312: 28,925 per partition and 30,612 top, routed | part_eco_01, make_signoff_02 and make_signoff_03 |
-| Partition setup and hold, routed | met | +1.7 ps setup at SS, +4.1 ps hold at FF | part_eco_01 sign-off |
-| Top setup and hold | met | +34.8 ps setup at SS, +2.4 ps hold at FF | make_signoff_02 and make_signoff_03 sign-off |
-| Partition utilization | 54% at the routed stage | 54.2% | part_eco_01 sign-off |
-| Top channels | at most 12 um | 12.000 um widest | make_signoff_02 and make_signoff_03, make check-targets-top |
-| SLVT share, each level | at most 28% | 10.4% partition, 13.2% top, routed | part_eco_01, make_signoff_02 and make_signoff_03 |
-| Insertion delay from the corner | at most 595 ps | 487.8 ps at SS, at fill_data_reg[19] | make_signoff_02 and make_signoff_03, make check-flat-timing |
-| Skew over every flop | at most 100 ps | 84.3 ps at SS and 70.6 ps at FF through both levels | make_signoff_02 and make_signoff_03, make check-flat-timing |
-| Setup and hold through both levels, flat | met | +34.8 ps setup at SS, +1.6 ps hold at FF | make_signoff_02 and make_signoff_03, make check-flat-timing |
-| Static IR drop per rail | at most 3% | partition 0.32% VDD and 0.35% VSS, top 1.74% and 1.72%, 2.06% and 2.07% summed | part_eco_01, make_signoff_02 and make_signoff_03 sign-off |
-| Coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.82% and 99.75%, with the bench of commit ceaa204 on the RTL of commit 937cd16 | coverage runs of top_route_04 |
-| Mutants | signoff's bars | partition 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20), with the bench of commit ceaa204 on the RTL of commit 937cd16; survivors explained in `doc/mutants.rst` | mutants runs of top_route_04 |
+| Lookups per cycle, each partition | at least 1.0 | 1.0 | bench workload, top_route_07 sign-off of the partition |
+| Hit latency | at most 5 edges | 4 | bench workload, top_route_07 sign-off of the partition |
+| 2 MB world change | at most 8,256 cycles | 8,197 | bench workload, top_route_07 sign-off of the partition |
+| Placed cells | about 114,000 | 168,756: 33,915 per partition and 33,096 top | top_route_07 sign-off of both levels (top: first pass) |
+| Partition setup and hold, routed | met | +2.2 ps setup at SS, +2.0 ps hold at FF | top_route_07 sign-off of the partition |
+| Top setup and hold | met | +19.2 ps setup at SS, +3.6 ps hold at FF | top_route_07 sign-off of the top, first pass |
+| Partition utilization | 54% at the routed stage | 52.3% | top_route_07, make check-targets-part |
+| Top channels | at most 12 um | 12.000 um widest | top_route_07 first pass, make check-targets-top |
+| SLVT share, each level | at most 28% | 10.8% partition | top_route_07, make check-targets-part |
+| Insertion delay from the corner | at most 595 ps | 552.1 ps at SS | top_route_07 first pass, make check-flat-timing |
+| Skew over every flop | at most 100 ps | 91.3 ps at SS and 67.1 ps at FF through both levels | top_route_07 first pass, make check-flat-timing |
+| Setup and hold through both levels, flat | met | +19.2 ps setup at SS; hold at FF missed by 7.5 ps on 23 endpoints | top_route_07 first pass, make check-flat-timing |
+| Static IR drop per rail | at most 3% | partition 0.36% VDD and 0.33% VSS, top 1.82% and 1.35% | top_route_07 sign-off of both levels (top: first pass) |
+| Coverage, lines and branches | at least 90% | partition 99.45% and 99.29% (bench of commit cd81a43), top 99.65% and 99.51% (bench of commit 5b7c369) | top_route_07 sign-off of both levels |
+| Mutants | signoff's bars | partition 30 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20); survivors explained in `doc/mutants.rst` | top_route_07 sign-off of both levels |
 
 ## Tools
 
@@ -125,26 +123,21 @@ the same through `.ci/run`.
 
 `make signoff` builds both levels from the RTL to GDS and views, runs
 `signoff` whole at each level, and then the project's own checks. The top
-is laid out up to its detailed route on the partition's early views
-(abstract and timing views written from the partition's global-route
-database), side by side with the partition's route and ECO; the top's ECO
-and final stages read the partition's final views, and stop unless the
-early abstract's size, pins and metal obstructions equal the final one's.
-The own checks are the
-four-state reset simulation, SLVT share, utilization, channel widths and
-the IR sum (`check-targets-*`), flat timing with insertion and skew through
-the hierarchy (`check-flat-timing`), and the scan shift simulation of every
-chain (`check-scan-shift-*`), each with its run on a spoiled input. A miss
-listed in `signoff/pending` counts as open. From a clean checkout, before
-the early views, it took 3 hours 47 minutes on a 15-core machine (run
-make_signoff_03), of which the partition's detailed route and ECO took 47
-and 45 minutes on 8 threads. In run top_route_06 the partition's route
-and ECO took 55 and 52 minutes beside the top's flow, and the top's
-stages from synthesis to its routed database took 42 minutes of stage
-time, not counting three routes lost for want of memory.
+is laid out on the partition's final abstract and timing views, so its
+flow starts once the partition's final stage has run. The own checks are
+the four-state reset simulation, SLVT share, utilization, channel widths
+and the IR sum (`check-targets-*`), flat timing with insertion and skew
+through the hierarchy (`check-flat-timing`), and the scan shift
+simulation of every chain (`check-scan-shift-*`), each with its run on a
+spoiled input. A miss listed in `signoff/pending` counts as open. From a
+clean checkout it took 3 hours 47 minutes on a 15-core machine (run
+make_signoff_03). In run top_route_07 the partition's ECO took 44 minutes
+and the top's stages from synthesis to its routed database about 59
+minutes, with the detailed route at 8 threads.
 
-Memory binds on a 48 GB machine: the top's detailed route holds about
-20 GB on 14 threads and the partition's ECO about 18 GB on 8, and the
+Memory binds on a 48 GB machine: the top's detailed route held about
+20 GB on 14 threads (it now runs on 8) and the partition's ECO about
+18 GB on 8, and the
 router's stubborn-tiles iterations grew the top's route to 48 GB, which
 is why the top's routes end before them.
 
