@@ -91,11 +91,11 @@ failed (see Status); the partition's are of its passing sign-off.
 | Top setup and hold | met | +19.2 ps setup at SS, +3.6 ps hold at FF | top_route_07 sign-off of the top, first pass |
 | Partition utilization | 54% at the routed stage | 52.3% | top_route_07, make check-targets-part |
 | Top channels | at most 12 um | 12.000 um widest | top_route_07 first pass, make check-targets-top |
-| SLVT share, each level | at most 28% | 10.8% partition | top_route_07, make check-targets-part |
+| SLVT share, each level | at most 28% | 10.8% partition, 15.0% top | top_route_07 (top: first pass), make check-targets-part and check-targets-top |
 | Insertion delay from the corner | at most 595 ps | 552.1 ps at SS | top_route_07 first pass, make check-flat-timing |
 | Skew over every flop | at most 100 ps | 91.3 ps at SS and 67.1 ps at FF through both levels | top_route_07 first pass, make check-flat-timing |
 | Setup and hold through both levels, flat | met | +19.2 ps setup at SS; hold at FF missed by 7.5 ps on 23 endpoints | top_route_07 first pass, make check-flat-timing |
-| Static IR drop per rail | at most 3% | partition 0.36% VDD and 0.33% VSS, top 1.82% and 1.35% | top_route_07 sign-off of both levels (top: first pass) |
+| Static IR drop per rail | at most 3% | partition 0.36% VDD and 0.33% VSS, top 1.82% and 1.35%, 2.18% and 1.68% summed | top_route_07 sign-off of both levels (top: first pass), make check-targets-top |
 | Coverage, lines and branches | at least 90% | partition 99.45% and 99.29% (bench of commit cd81a43), top 99.65% and 99.51% (bench of commit 5b7c369) | top_route_07 sign-off of both levels |
 | Mutants | signoff's bars | partition 30 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20); survivors explained in `doc/mutants.rst` | top_route_07 sign-off of both levels |
 
