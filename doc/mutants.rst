@@ -152,7 +152,9 @@ mutant that changed every hazard slot, but the draw in run top_route_07
 changes slot 12 of partition 0 alone, while the case's twelve requests took
 slots 0 to 11, and its sweep stopped at the first trial in which the
 retirement fell among the replays. The case was then extended as the table
-says. The sign-off draw has not been run again since.
+says. With it, the same draw (the mutants check of ``signoff run --only
+lock,design,bench,coverage,mutants`` on a clean checkout of commit
+fd03cb6) catches top 110, and only top 12 and top 91 survive.
 
 .. list-table::
    :header-rows: 1

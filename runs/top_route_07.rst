@@ -273,7 +273,9 @@ No sign-off, flat timing or IR run was made on the second pass.
   ECO again.
 - runs/signoff.csv holds the partition's figures of this run and the
   top's of its failing first pass.
-- The top's mutant draw has not been run with the extended
-  replay_at_retirement (Corvus-SF surviving mutants, section 3).
+- The top's mutant draw caught top 110 only after this run's sign-off,
+  with the extended replay_at_retirement (mutants check of ``signoff run
+  --only lock,design,bench,coverage,mutants`` on a clean checkout of
+  commit fd03cb6); the whole sign-off of the top has not been run with it.
 - Coverage at the partition level still reads lines 91 and 92 of
   corvus_part_hazard.sv as never run.

@@ -97,7 +97,7 @@ failed (see Status); the partition's are of its passing sign-off.
 | Setup and hold through both levels, flat | met | +19.2 ps setup at SS; hold at FF missed by 7.5 ps on 23 endpoints | top_route_07 first pass, make check-flat-timing |
 | Static IR drop per rail | at most 3% | partition 0.36% VDD and 0.33% VSS, top 1.82% and 1.35%, 2.18% and 1.68% summed | top_route_07 sign-off of both levels (top: first pass), make check-targets-top |
 | Coverage, lines and branches | at least 90% | partition 99.45% and 99.29% (bench of commit cd81a43), top 99.65% and 99.51% (bench of commit 5b7c369) | top_route_07 sign-off of both levels |
-| Mutants | signoff's bars | partition 30 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20); survivors explained in `doc/mutants.rst` | top_route_07 sign-off of both levels |
+| Mutants | signoff's bars | partition 30 of 30 (control 19 of 20); top 29 of 30 (control 18 of 20), and control 19 of 20 with the bench of commit a561729; survivors explained in `doc/mutants.rst` | top_route_07 sign-off of both levels; top's mutants check of `signoff run --only` on commit fd03cb6 |
 
 ## Tools
 
