@@ -136,7 +136,7 @@ $(PART)/grt.odb: $(PART)/grt.inputs
 # KLayout takes the LEF paths of its technology file from the DEF's
 # folder, so the run-time copy is written relative to it. The SRAMs have no
 # layout and stay empty cells.
-$(PART)/final.gds: $(PART)/final.odb $(PART_GDS)
+$(PART)/final.gds: $(PART)/final.odb $(KIT_DONE)
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_KIT)/KLayout/asap7.lyt --output $(PART)/klayout.lyt \
 	  --lef-files $(PART_LEFS) --reference-dir $(PART)

@@ -14,8 +14,8 @@
 TOP          ?= build/corvus_sf
 TOP_THREADS  ?= 4
 # Results repeat exactly only at a fixed thread count, so each stage keeps
-# the count at which its recorded run was made: detailed route 14, the ECO
-# and final stages 7, the rest TOP_THREADS.
+# one count: detailed route and ECO 8, the final stage 7, the rest
+# TOP_THREADS.
 TOP_THREADS_route ?= 8
 TOP_THREADS_eco   ?= 8
 TOP_THREADS_final ?= 7
