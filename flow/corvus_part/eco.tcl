@@ -358,13 +358,24 @@ foreach vt {RVT LVT} {
 set post_hold_margin_ps  3.0
 set post_setup_margin_ps 12.0
 set rvt_suffix _ASAP7_75t_[kit_cell_suffix RVT]
+# A swap rebuilds the timing graph's edges, and a path found before it
+# then crashes OpenROAD when read: every path's endpoint and output pins
+# are taken down by name first, and found again by name after each swap.
+set hold_paths {}
 foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
                 -slack_max $post_hold_margin_ps] {
-  set endpoint [get_property $path endpoint]
+  set pins {}
   foreach point [lreverse [get_property $path points]] {
-    if {[get_property $endpoint slack_min] >= $post_hold_margin_ps} break
     set pin [get_property $point pin]
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    lappend pins [get_full_name $pin]
+  }
+  lappend hold_paths [get_full_name [get_property $path endpoint]] $pins
+}
+foreach {endpoint_name pin_names} $hold_paths {
+  foreach name $pin_names {
+    if {[get_property [sta::find_pin $endpoint_name] slack_min] >= $post_hold_margin_ps} break
+    set pin    [sta::find_pin $name]
     set cell   [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} continue
@@ -372,11 +383,11 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoin
     if {[get_property $pin slack_max] < $post_setup_margin_ps} continue
     replace_cell $cell $base$rvt_suffix
     puts $changes [format "hold swap %s %s %s for %s" [get_full_name $cell] $master \
-                     $base$rvt_suffix [get_full_name $endpoint]]
+                     $base$rvt_suffix $endpoint_name]
   }
-  if {[get_property $endpoint slack_min] < $post_hold_margin_ps} {
-    puts $changes [format "hold short %s %.1f" [get_full_name $endpoint] \
-                     [get_property $endpoint slack_min]]
+  set slack [get_property [sta::find_pin $endpoint_name] slack_min]
+  if {$slack < $post_hold_margin_ps} {
+    puts $changes [format "hold short %s %.1f" $endpoint_name $slack]
   }
 }
 close $changes
