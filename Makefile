@@ -68,28 +68,34 @@ ci-flow:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# The partition is built to GDS and views, and the top's layout up to its
-# detailed route follows on those views. The partition is then signed off,
-# since the top's levels check reads that run. Every step runs, and a miss
-# listed in signoff/pending counts as open.
+# The partition is built to GDS and views. The top's layout up to its
+# detailed route follows on those views while the partition is signed off
+# beside it on SIGNOFF_SIDE_CORES, since the top's levels check reads that
+# run. The top's sign-off runs beside the own checks that don't read it.
+# Every step runs, and a miss listed in signoff/pending counts as open.
+SIGNOFF_SIDE_CORES ?= 6
+
 signoff:
 	@rm -f build/checks/summary
 	@status=0; \
-	$(CHECK) part_build_top_route $(MAKE) -j2 part-final part-views top-route || status=1; \
+	$(CHECK) part_build $(MAKE) -j2 part-final part-views || status=1; \
+	$(CHECK) top_route $(MAKE) top-route & route=$$!; \
 	$(CHECK) signoff_corvus_part signoff run signoff/corvus_part.toml \
-	  --out build/signoff/corvus_part -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  --out build/signoff/corvus_part -j $(SIGNOFF_SIDE_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$route || status=1; \
 	$(CHECK) top_build $(MAKE) top-final || status=1; \
 	$(CHECK) signoff_corvus_sf signoff run signoff/corvus_sf.toml \
-	  --out build/signoff/corvus_sf -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  --out build/signoff/corvus_sf -j $(SIGNOFF_SIDE_CORES) $(SIGNOFF_FLAGS) & top=$$!; \
 	$(CHECK) reset_x tests/reset_x/run.sh || status=1; \
 	$(CHECK) targets_part $(MAKE) check-targets-part || status=1; \
-	$(CHECK) targets_top $(MAKE) check-targets-top || status=1; \
-	$(CHECK) targets_bad $(MAKE) check-targets-bad || status=1; \
 	$(CHECK) flat_timing $(MAKE) check-flat-timing || status=1; \
 	$(CHECK) flat_timing_bad $(MAKE) check-flat-timing-bad || status=1; \
 	$(CHECK) scan_shift_part $(MAKE) check-scan-shift-part || status=1; \
 	$(CHECK) scan_shift_top $(MAKE) check-scan-shift-top || status=1; \
 	$(CHECK) scan_shift_bad $(MAKE) check-scan-shift-bad || status=1; \
+	wait $$top || status=1; \
+	$(CHECK) targets_top $(MAKE) check-targets-top || status=1; \
+	$(CHECK) targets_bad $(MAKE) check-targets-bad || status=1; \
 	scripts/summary.sh || status=1; \
 	exit $$status
 
