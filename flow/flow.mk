@@ -104,6 +104,10 @@ PART_INPUT_final     := eco.odb
 PART_STAGES          := floorplan pdn place scan cts grt route eco final
 PART_EXTRA_place     := flow/lib/image.py
 
+# The final stage's netlist, DEF and SPEF, which run.sh removes with a
+# failed stage's database
+PART_OUTPUTS_final = $(foreach file,v def spef,$(PART)/final.$(file))
+
 $(foreach stage,$(PART_STAGES),$(eval \
   $(PART)/$(stage).inputs: $(PART)/$(PART_INPUT_$(stage)) $(FLOW_FORCE) ; \
 	@$(FLOW_STAMP) $$@ $$< flow/corvus_part/$(stage).tcl $(PART_EXTRA_$(stage)) $(PART_STAGE) \
@@ -111,7 +115,7 @@ $(foreach stage,$(PART_STAGES),$(eval \
 
 $(PART)/floorplan.odb $(PART)/pdn.odb $(PART)/scan.odb $(PART)/cts.odb \
 $(PART)/route.odb $(PART)/eco.odb $(PART)/final.odb: $(PART)/%.odb: $(PART)/%.inputs
-	FLOW_TARGET=$@ $(FLOW_RUN) $(PART)/logs/$*.log \
+	FLOW_TARGET=$@ FLOW_OUTPUTS="$(PART_OUTPUTS_$*)" $(FLOW_RUN) $(PART)/logs/$*.log \
 	  env $(PART_ENV) STAGE=$* openroad -no_splash -exit flow/lib/stage.tcl
 	@cat $(PART)/reports/$*_*.txt 2>/dev/null | grep -E '^(cells|utilization|wns|tns|hold|setup|insertion|skew|drc)' || true
 

@@ -110,8 +110,12 @@ $(TOP)/route.odb: $(TOP)/%.odb: $(TOP)/%.inputs
 	  openroad -threads $(or $(TOP_THREADS_$*),$(TOP_THREADS)) -no_splash -exit $(TOP_STAGE)
 	@cat $(TOP)/reports/$*_*.txt 2>/dev/null | grep -E '^(cells|utilization|wns|tns|hold|setup|insertion|skew|drc)' || true
 
+# The final stage's netlist, DEF and SPEF, which run.sh removes with a
+# failed stage's database
+TOP_OUTPUTS_final = $(foreach file,v def spef,$(TOP)/final.$(file))
+
 $(TOP)/eco.odb $(TOP)/final.odb: $(TOP)/%.odb: $(TOP)/%.inputs
-	FLOW_TARGET=$@ $(FLOW_RUN) $(TOP)/logs/$*.log \
+	FLOW_TARGET=$@ FLOW_OUTPUTS="$(TOP_OUTPUTS_$*)" $(FLOW_RUN) $(TOP)/logs/$*.log \
 	  env $(TOP_ENV) THREADS=$(or $(TOP_THREADS_$*),$(TOP_THREADS)) STAGE=$* \
 	  openroad -threads $(or $(TOP_THREADS_$*),$(TOP_THREADS)) -no_splash -exit $(TOP_STAGE)
 	@cat $(TOP)/reports/$*_*.txt 2>/dev/null | grep -E '^(cells|utilization|wns|tns|hold|setup|insertion|skew|drc)' || true

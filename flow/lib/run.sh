@@ -6,7 +6,9 @@
 # the step runs, and is removed with its mark when the step fails, so that
 # make never takes the output of a failed step as done. A step that is
 # killed outright leaves the mark, and stamp.sh then removes the output
-# before make looks at it.
+# before make looks at it. FLOW_OUTPUTS names the step's other files (the
+# final stage's netlist, DEF and SPEF), which go before the step runs and
+# again when it fails, so that no check reads them from a failed step.
 set -uo pipefail
 
 log=${1:?usage: run.sh LOG COMMAND...}
@@ -14,6 +16,10 @@ shift
 mkdir -p "$(dirname "$log")"
 
 target=${FLOW_TARGET:-}
+read -r -a outputs <<<"${FLOW_OUTPUTS:-}"
+if [ ${#outputs[@]} -gt 0 ]; then
+  rm -f "${outputs[@]}"
+fi
 if [ -n "$target" ]; then
   mkdir -p "$(dirname "$target")"
   : >"$target.partial"
@@ -37,6 +43,9 @@ if [ -n "$target" ]; then
   else
     rm -f "$target" "$target.partial"
   fi
+fi
+if [ $status -ne 0 ] && [ ${#outputs[@]} -gt 0 ]; then
+  rm -f "${outputs[@]}"
 fi
 
 step=$(basename "$log" .log)
