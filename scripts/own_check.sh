@@ -10,13 +10,15 @@ shift
 log=build/checks/$key.log
 mkdir -p build/checks
 
+# The log's last lines are shown under the check's key, so that a passing
+# check's expected failures (its spoiled inputs) don't read as another's.
 if "$@" >"$log" 2>&1; then
-  tail -3 "$log"
+  tail -3 "$log" | sed "s/^/  $key| /"
   echo "CHECK PASS $key"
   echo "pass $key" >>build/checks/summary
   exit 0
 fi
-tail -15 "$log"
+tail -15 "$log" | sed "s/^/  $key| /"
 if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
   echo "CHECK OPEN $key (listed in signoff/pending)"
   echo "open $key" >>build/checks/summary
