@@ -190,3 +190,14 @@ the stage that measures them.
      - partition 0; top 0 (router) and 34 (sign-off deck) in the first pass, 674 (router) in the second
      - partition 33,915; top 33,096 (first pass)
      - partition 52.3%; top 80.1% of the channels (first pass)
+   * - make_signoff_04
+     - 9205fe6
+     - corvus_part and corvus_sf
+     - make signoff from a clean checkout: kit rule, partition ECO abort and a failed final stage's leftover netlist repaired on the way (commits d276163, c18e273, 238fac6); partition to GDS and views, whole sign-off PASS; top detailed route 1,636 violations (1,618 in the west arm of the horizontal channel); top ECO and later steps as the record says
+     - partition +2.3 (sign-off); top +1.8 (global route)
+     - 0
+     - partition +2.5 (FF, sign-off); top +5.0 (FF, global route)
+     - 0
+     - partition 0; top 1,636 (router, route stage)
+     - partition 33,892; top 32,507 (global route)
+     - partition 52.3%; top 80.0% of the channels (global route)

@@ -28,11 +28,13 @@ The partition is **signed off** on the current RTL. The top is not.
   fill left with a fault after a tracker covering it had retired), each
   with a bench check that fails on the RTL before it. Both levels are
   frozen at 9205fe6.
-- Partition (`corvus_part`), run top_route_07: the whole `signoff` run
-  says SIGNOFF PASS (27 checks passed, the rest not applicable), with
-  setup +2.2 ps at SS and hold +2.0 ps at FF. Its figures are in
-  `runs/signoff.csv`. The project's own checks on it (targets, scan
-  shift, four-state reset) pass.
+- Partition (`corvus_part`), run make_signoff_04 (rebuilt from a clean
+  checkout): the whole `signoff` run says SIGNOFF PASS (28 checks
+  passed, the rest not applicable), with setup +2.3 ps at SS and hold
+  +2.5 ps at FF. Run top_route_07 had passed too (+2.2 ps, +2.0 ps);
+  its figures are the ones in `runs/signoff.csv`. The project's own
+  checks on it (targets, scan shift, four-state reset) passed in run
+  top_route_07.
 - Top (`corvus_sf`), run top_route_07: not signed off. Its first pass
   (signals and clock on M8, floorplan on the partition's early abstract)
   routed to 0 router violations and met setup (+19.2 ps at SS) and hold
@@ -44,7 +46,12 @@ The partition is **signed off** on the current RTL. The top is not.
   slew, limit 60). The second pass, on M1 to M7 and the final views,
   leaves no global-route overflow but 674 detailed-route violations in
   the west arm of the horizontal channel, which must carry the wiring
-  that M8 had taken over the partitions.
+  that M8 had taken over the partitions. In run make_signoff_04 the same
+  flow on that run's partition views left 1,636 violations, 1,618 of
+  them in that arm; the top's ECO stage, which routes again from the
+  guides, brought them to 34 and then failed its own check on 709
+  unconstrained endpoints, whose cause is not yet found, so the top has
+  no final database on this RTL.
 - Flat timing through both levels (make check-flat-timing, on the first
   top layout of run top_route_07) misses hold at FF by up to 7.5 ps on 23
   endpoints: paths from the top's flush_data registers into u_part3's
@@ -129,11 +136,16 @@ the four-state reset simulation, SLVT share, utilization, channel widths
 and the IR sum (`check-targets-*`), flat timing with insertion and skew
 through the hierarchy (`check-flat-timing`), and the scan shift
 simulation of every chain (`check-scan-shift-*`), each with its run on a
-spoiled input. A miss listed in `signoff/pending` counts as open. From a
-clean checkout it took 3 hours 47 minutes on a 15-core machine (run
-make_signoff_03). In run top_route_07 the partition's ECO took 44 minutes
-and the top's stages from synthesis to its routed database about 59
-minutes, with the detailed route at 8 threads.
+spoiled input. A miss listed in `signoff/pending` counts as open. The
+partition's sign-off runs beside the top's stages up to its detailed
+route, and the top's sign-off beside the own checks that read no sign-off
+report, each on `SIGNOFF_SIDE_CORES` (6). In run make_signoff_04, from a
+clean checkout on a 15-core machine, the partition's stages took 1 hour
+53 minutes to its views (its detailed route 55 minutes, its ECO 41), its
+whole sign-off 19 minutes, and the top's stages from synthesis to its
+routed database 77 minutes, the detailed route 58 of them at 8 threads. That run
+did not reach the end of `make signoff` in one piece; its record says
+which steps ran.
 
 Memory binds on a 48 GB machine: the top's detailed route held about
 20 GB on 14 threads (it now runs on 8) and the partition's ECO about
