@@ -328,8 +328,14 @@ foreach name [dict keys $drivers] {
   set pin    [get_pins $name]
   set inst   [[sta::sta_to_db_pin $pin] getInst]
   set master [[$inst getMaster] getName]
+  # A partition or SRAM output gets a buffer. The names are cleared first:
+  # a macro's name doesn't match, and the last driver's base name, left
+  # standing, once made a partition (u_part1) into a BUFx4f in run
+  # make_signoff_04, and 709 endpoints behind it lost their clock.
+  set base   ""
+  set suffix ""
   regexp {^([A-Za-z0-9]+)_(ASAP7_75t_.*)$} $master -> base suffix
-  if {[dict exists $stronger $base]} {
+  if {![[$inst getMaster] isBlock] && [dict exists $stronger $base]} {
     set to [dict get $stronger $base]_$suffix
     $inst swapMaster [[ord::get_db] findMaster $to]
     lappend slew_cells $inst
