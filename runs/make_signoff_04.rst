@@ -145,8 +145,16 @@ minutes, against the route stage's 1,636. The stage then failed its own
 constrained-endpoint check: "There are 709 unconstrained endpoints"
 (FLW-0021), after 3,625 s. The stage wrote no database, so the top's
 final stage, GDS and sign-off did not run. The 7 trimmed branches hold
-only 56 registers, so they do not account for the 709 endpoints; their
-cause was not found in this run.
+only 56 registers, so they do not account for the 709 endpoints. The
+ECO's steps up to its detailed route, replayed on the routed database
+with ``check_setup -unconstrained_endpoints -verbose`` after them,
+listed the same 709: 608 entry registers of u_miss_buffer1 and 101
+outputs that u_part1 drives. Its change list holds "resize u_part1
+corvus_part BUFx4f_ASAP7_75t_L": the slew step had found u_part1's output
+over 256 ps, its master name matched no cell name, and the base name of
+the driver before it, left standing, made the partition a BUFx4f. Commit
+d4253f3 clears those names for each driver and gives a partition or SRAM
+output a buffer instead; the ECO stage has not run with it.
 
 5. Scan shift on the top's stage netlists
 =========================================
@@ -193,9 +201,10 @@ missing netlist.
 7. Open
 =======
 
-- The top's ECO stage fails on 709 unconstrained endpoints after its
-  edits; cause not found. Until it passes, the top has no final
-  database, GDS, sign-off, flat timing or scan shift result on this RTL.
+- The top's ECO stage failed on 709 unconstrained endpoints: its slew
+  step had made u_part1 a buffer. The repair (commit d4253f3) has not run
+  through the stage. Until it does, the top has no final database, GDS,
+  sign-off, flat timing or scan shift result on this RTL.
 - The top's route stage leaves 1,636 violations in the west arm of the
   horizontal channel; the ECO's route from guides brought them to 34.
 - make signoff has not run from a clean checkout to its end in one

@@ -50,8 +50,9 @@ The partition is **signed off** on the current RTL. The top is not.
   flow on that run's partition views left 1,636 violations, 1,618 of
   them in that arm; the top's ECO stage, which routes again from the
   guides, brought them to 34 and then failed its own check on 709
-  unconstrained endpoints, whose cause is not yet found, so the top has
-  no final database on this RTL.
+  unconstrained endpoints: its slew step had swapped the partition
+  u_part1 for a buffer. That step is repaired but has not run since, so
+  the top has no final database on this RTL.
 - Flat timing through both levels (make check-flat-timing, on the first
   top layout of run top_route_07) misses hold at FF by up to 7.5 ps on 23
   endpoints: paths from the top's flush_data registers into u_part3's
