@@ -33,8 +33,8 @@ The partition is **signed off** on the current RTL. The top is not.
   passed, the rest not applicable), with setup +2.3 ps at SS and hold
   +2.5 ps at FF. Run top_route_07 had passed too (+2.2 ps, +2.0 ps);
   its figures are the ones in `runs/signoff.csv`. The project's own
-  checks on it (targets, scan shift, four-state reset) passed in run
-  top_route_07.
+  checks on it (targets, scan shift, four-state reset) pass in both
+  runs.
 - Top (`corvus_sf`), run top_route_07: not signed off. Its first pass
   (signals and clock on M8, floorplan on the partition's early abstract)
   routed to 0 router violations and met setup (+19.2 ps at SS) and hold
@@ -144,9 +144,9 @@ report, each on `SIGNOFF_SIDE_CORES` (6). In run make_signoff_04, from a
 clean checkout on a 15-core machine, the partition's stages took 1 hour
 53 minutes to its views (its detailed route 55 minutes, its ECO 41), its
 whole sign-off 19 minutes, and the top's stages from synthesis to its
-routed database 77 minutes, the detailed route 58 of them at 8 threads. That run
-did not reach the end of `make signoff` in one piece; its record says
-which steps ran.
+routed database 77 minutes, the detailed route 58 of them at 8
+threads. That run did not reach the end of `make signoff` in one piece;
+its record says which steps ran.
 
 Memory binds on a 48 GB machine: the top's detailed route held about
 20 GB on 14 threads (it now runs on 8) and the partition's ECO about
