@@ -401,10 +401,9 @@ global_route -end_incremental
 # (entry_line_reg[317]/D in run top_route_06,
 # u_slice_pointers1.low_full_q_reg[0]/SE in top_route_07). A second call
 # in the same session, after that net's wires were destroyed, kept the 841
-# violations of the stopped pass through all six iterations. The route
-# stage, from guides, ends with none in about 35 minutes at 8 threads. As
-# there, the router ends with its iteration 6, before the stubborn-tiles
-# iterations that ran out of memory in run top_route_06.
+# violations of the stopped pass through all six iterations. As in the
+# route stage, the router ends with its iteration 6, before the
+# stubborn-tiles iterations that ran out of memory in run top_route_06.
 set destroyed 0
 foreach net [[flow_block] getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -73,7 +73,8 @@ if {$design_west_arm_density < 100} {
 }
 
 global_placement -timing_driven -routability_driven \
-  -density $design_place_density
+  -density $design_place_density \
+  -pad_left $design_cell_padding -pad_right $design_cell_padding
 
 if {$arm ne ""} {
   odb::dbBlockage_destroy $arm
@@ -86,6 +87,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+set_placement_padding -global -left $design_cell_padding -right $design_cell_padding
 repair_design
 estimate_parasitics -placement
 

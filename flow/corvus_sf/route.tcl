@@ -7,7 +7,7 @@ flow_read_constraints flow/corvus_sf/flow.sdc
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Signals stay on M2 to M8 (setup.tcl); M1 serves pin access only. The
+# Signals stay on M2 to M7 (setup.tcl); M1 serves pin access only. The
 # router's passes end with its iteration route_passes (counted from 0),
 # before its "stubborn tiles" iterations (the 7th on): in run top_route_06
 # the first of those grew the process from 19 GB to 48 GB on 14 threads,
