@@ -56,6 +56,22 @@ set_routing_layers -signal $design_global_layers -clock $design_global_clock_lay
 dict for {layer adjustment} $design_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Total length of a net's guides, in um, for every signal net
+proc eco_guide_lengths {} {
+  set lengths [dict create]
+  foreach net [[flow_block] getNets] {
+    if {[$net isSpecial]} continue
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [$box maxDXDY]
+    }
+    dict set lengths [$net getName] [expr {double($length) / [flow_dbu]}]
+  }
+  return $lengths
+}
+set guides_before [eco_guide_lengths]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -391,6 +407,29 @@ foreach inst [concat [[flow_block] getInsts]] {
   }
 }
 global_route -end_incremental
+
+# The incremental route may move nets that the ECO did not touch, where
+# its cells and nets overflow a channel: in run top_eco_01 it lengthened
+# the guides of 130 nets by over half, one compare net of the read entries
+# from 86 um to 728 um, and setup at SS fell to -1,963.6 ps after the
+# detailed route. Every net whose guides grew by more than half and by
+# over 20 um is listed.
+set detours 0
+set handle [open $build_dir/reports/eco_detours.txt w]
+dict for {name length} [eco_guide_lengths] {
+  if {![dict exists $guides_before $name]} continue
+  set before [dict get $guides_before $name]
+  if {$length > 1.5 * $before && $length > $before + 20.0} {
+    puts $handle [format "%-60s %8.1f um -> %8.1f um" $name $before $length]
+    incr detours
+  }
+}
+close $handle
+if {$detours} {
+  utl::warn FLW 99 "global route: $detours nets' guides grew by over half (reports/eco_detours.txt)"
+} else {
+  utl::info FLW 99 "global route: no net's guides grew by over half"
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
