@@ -2,7 +2,6 @@
 # cts.tcl : corvus_sf clock trees, partition trunk and repair
 # ============================================================================
 
-set_placement_padding -global -left $design_cell_padding -right $design_cell_padding
 source flow/corvus_sf/clock.tcl
 flow_read_constraints flow/corvus_sf/flow.sdc
 

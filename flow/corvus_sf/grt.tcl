@@ -2,7 +2,6 @@
 # grt.tcl : corvus_sf global route and repair on its parasitics
 # ============================================================================
 
-set_placement_padding -global -left $design_cell_padding -right $design_cell_padding
 source flow/corvus_sf/clock.tcl
 flow_read_constraints flow/corvus_sf/flow.sdc
 

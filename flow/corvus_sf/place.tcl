@@ -73,8 +73,7 @@ if {$design_west_arm_density < 100} {
 }
 
 global_placement -timing_driven -routability_driven \
-  -density $design_place_density \
-  -pad_left $design_cell_padding -pad_right $design_cell_padding
+  -density $design_place_density
 
 if {$arm ne ""} {
   odb::dbBlockage_destroy $arm
@@ -87,7 +86,6 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
-set_placement_padding -global -left $design_cell_padding -right $design_cell_padding
 repair_design
 estimate_parasitics -placement
 

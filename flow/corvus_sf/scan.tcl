@@ -2,7 +2,6 @@
 # scan.tcl : corvus_sf scan chains stitched by location
 # ============================================================================
 
-set_placement_padding -global -left $design_cell_padding -right $design_cell_padding
 flow_read_constraints flow/corvus_sf/flow.sdc
 
 # ----------------------------------------------------------------------------

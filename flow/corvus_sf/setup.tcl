@@ -67,18 +67,6 @@ set design_congestion_passes 30
 set design_place_density 0.60
 set design_west_arm_density 70
 
-# Every cell keeps design_cell_padding sites clear on each side, through
-# global placement and every legalization up to the global route. The
-# cells fill about a fifth of the channels' free area, so the room costs
-# little, while the west arm's M2 is where the detailed router fails: in
-# run make_signoff_04, 1,618 of the route's 1,636 violations lay in the
-# arm, M2 shorts and end-of-line rules first, around the table reader's
-# line multiplexers and compares, whose six- and seven-pin cells sat
-# abutted. With the padding, the arm's densest 50 um (x 60 to 110 um)
-# hold 6.1 pins per um2 after placement instead of 7.4, and the global
-# route meets setup by 9.7 ps instead of 1.8 (run top_route_08).
-set design_cell_padding 1
-
 # ----------------------------------------------------------------------------
 # Timing corners
 # ----------------------------------------------------------------------------
