@@ -201,3 +201,25 @@ the stage that measures them.
      - partition 0; top 1,636 (router, route stage)
      - partition 33,892; top 32,507 (global route)
      - partition 52.3%; top 80.0% of the channels (global route)
+   * - top_eco_01
+     - 9205fe6
+     - corvus_sf
+     - ECO stage with the mended slew step (commit d4253f3) on the routed database of make_signoff_04, final stage, GDS, whole sign-off (FAIL: slack, electrical, routing, clocks); the ECO's incremental global route detoured 130 nets round the full west arm
+     - -1,963.6 (sign-off)
+     - -212,300 (sign-off, 164 endpoints)
+     - -67.4 (FF, sign-off)
+     - 
+     - 1 (router, ECO stage)
+     - 32,825 (final, before fill)
+     - 
+   * - top_route_08 to top_route_12
+     - 9205fe6
+     - corvus_sf
+     - five trials on the west arm's wiring, judged at global route: padding (kept, commit e9db4a9), ordered read-entry banks with and without padding, the arm at 50%, the arm's global-route capacity cut; none brought the arm within the detailed router's reach
+     - +9.7 (global route, top_route_08)
+     - 0
+     - +3.8 (FF, global route, top_route_08)
+     - 0 (08 and 09), 191 (10), 424 (12)
+     - 
+     - 33,131 (global route, top_route_08)
+     - 

@@ -35,24 +35,24 @@ The partition is **signed off** on the current RTL. The top is not.
   its figures are the ones in `runs/signoff.csv`. The project's own
   checks on it (targets, scan shift, four-state reset) pass in both
   runs.
-- Top (`corvus_sf`), run top_route_07: not signed off. Its first pass
-  (signals and clock on M8, floorplan on the partition's early abstract)
-  routed to 0 router violations and met setup (+19.2 ps at SS) and hold
-  (+3.6 ps at FF) in sign-off, but the whole `signoff` run failed routing
-  (50 nets on M8, where the specification allows the top M1 to M7 only),
-  macros and lvs (the early abstract let top wires into the partition's
-  own wiring along its south edge: 3 shorts), drc (34 markers there),
-  electrical (19 pins over the slew limit) and clocks (61.6 ps of clock
-  slew, limit 60). The second pass, on M1 to M7 and the final views,
-  leaves no global-route overflow but 674 detailed-route violations in
-  the west arm of the horizontal channel, which must carry the wiring
-  that M8 had taken over the partitions. In run make_signoff_04 the same
-  flow on that run's partition views left 1,636 violations, 1,618 of
-  them in that arm; the top's ECO stage, which routes again from the
-  guides, brought them to 34 and then failed its own check on 709
-  unconstrained endpoints: its slew step had swapped the partition
-  u_part1 for a buffer. That step is repaired but has not run since, so
-  the top has no final database on this RTL.
+- Top (`corvus_sf`): not signed off on the current RTL, which leaves the
+  three repaired faults open. The last top layout that signed off is run
+  make_signoff_03, on the RTL of commit f4f9ba9, which predates the
+  repairs. On the current RTL the top's layout reaches GDS (run
+  top_eco_01: the ECO stage on run make_signoff_04's routed database,
+  then the final stage), but its whole `signoff` run fails slack (setup
+  -1,963.6 ps at SS, hold -67.4 ps at FF), electrical (423 pins over the
+  slew limit), clocks (port skew 129.9 ps, limit 58.8), routing (one
+  M6 spacing violation at u_part2's edge) and record (its figures differ
+  from those recorded); drc, lvs, ir, macros and 21 other checks pass. The cause is the west arm of the horizontal
+  channel, which carries more wiring than the detailed router can lay in
+  its 12 um: the route stage leaves 1,618 of its 1,636 violations there
+  (run make_signoff_04), and the ECO stage's incremental global route clears
+  them only by sending 130 nets round the west and north edge channels,
+  with no regard to timing (the stage lists such nets since commit
+  2ffe00a). Five trials on placement and global route did not bring the
+  arm within the router's reach (runs top_route_08 to top_route_12); the
+  floorplan, which the specification fixes, was not changed.
 - Flat timing through both levels (make check-flat-timing, on the first
   top layout of run top_route_07) misses hold at FF by up to 7.5 ps on 23
   endpoints: paths from the top's flush_data registers into u_part3's
