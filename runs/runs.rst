@@ -223,3 +223,14 @@ the stage that measures them.
      - 
      - 33,131 (global route, top_route_08)
      - 
+   * - make_signoff_05
+     - 9205fe6
+     - corvus_part and corvus_sf
+     - make signoff from a clean checkout in one invocation (top at commit 2ffe00a, with the cell padding since taken out): partition to GDS and views, whole sign-off PASS; top to GDS, route stage 4,654 violations and ECO 7,366 (router, nearly all in the west arm); the checks as the record says
+     - partition +2.3 (sign-off); top +15.7 (final, flow)
+     - 0
+     - partition +2.5 (FF, sign-off); top -35.8 (FF, final, flow)
+     - 0
+     - partition 0; top 7,366 (router, ECO stage)
+     - partition 33,892; top 33,446 (final)
+     - partition 52.3%; top 80.2% of the channels (final)

@@ -52,13 +52,16 @@ The partition is **signed off** on the current RTL. The top is not.
   with no regard to timing (the stage lists such nets since commit
   2ffe00a). Five trials on placement and global route did not bring the
   arm within the router's reach (runs top_route_08 to top_route_12); the
-  floorplan, which the specification fixes, was not changed.
-- Flat timing through both levels (make check-flat-timing, on the first
-  top layout of run top_route_07) misses hold at FF by up to 7.5 ps on 23
-  endpoints: paths from the top's flush_data registers into u_part3's
-  pin registers, and one path inside u_part0 to its tag SRAM's address
-  (-2.5 ps flat, +2.0 ps in the partition's own sign-off). Setup, skew
-  and insertion delay pass there.
+  floorplan, which the specification fixes, was not changed. In run
+  make_signoff_05 (`make signoff` from a clean checkout, with a cell
+  padding that commit cd9315c has taken out again) the ECO's route moved
+  few nets, and the top's final stage reads setup +15.7 ps at SS and
+  hold -35.8 ps at FF with 7,366 router violations in the arm.
+- Flat timing through both levels (make check-flat-timing, on the top
+  layout of run make_signoff_05) fails: setup -22.6 ps at SS on 2
+  endpoints, hold -35.8 ps at FF on 78, clock skew over every flop 192.5
+  ps at SS (limit 100) and insertion 688.5 ps at axi_araddr_reg[16]
+  (limit 595).
 
 The ECO stages of both levels (`flow/corvus_part/eco.tcl`,
 `flow/corvus_sf/eco.tcl`) are stages of the flow, not patches, and run
@@ -86,8 +89,9 @@ Each figure below names the run that made it. All are of the RTL of
 commit 9205fe6. Slack is at SS (0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty; hold is at FF. Slack, hold and flat-timing
 figures are estimates (typical-only macro views, derated by 10%). The
-top's figures are of the first pass of run top_route_07, whose sign-off
-failed (see Status); the partition's are of its passing sign-off.
+top's flat-timing figures are of run make_signoff_05 and its other
+figures of the first pass of run top_route_07, neither of which signed
+off (see Status); the partition's are of its passing sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -100,9 +104,9 @@ failed (see Status); the partition's are of its passing sign-off.
 | Partition utilization | 54% at the routed stage | 52.3% | top_route_07, make check-targets-part |
 | Top channels | at most 12 um | 12.000 um widest | top_route_07 first pass, make check-targets-top |
 | SLVT share, each level | at most 28% | 10.8% partition, 15.0% top | top_route_07 (top: first pass), make check-targets-part and check-targets-top |
-| Insertion delay from the corner | at most 595 ps | 552.1 ps at SS | top_route_07 first pass, make check-flat-timing |
-| Skew over every flop | at most 100 ps | 91.3 ps at SS and 67.1 ps at FF through both levels | top_route_07 first pass, make check-flat-timing |
-| Setup and hold through both levels, flat | met | +19.2 ps setup at SS; hold at FF missed by 7.5 ps on 23 endpoints | top_route_07 first pass, make check-flat-timing |
+| Insertion delay from the corner | at most 595 ps | 688.5 ps at SS (missed) | make_signoff_05, make check-flat-timing |
+| Skew over every flop | at most 100 ps | 192.5 ps at SS and 151.5 ps at FF through both levels (missed) | make_signoff_05, make check-flat-timing |
+| Setup and hold through both levels, flat | met | setup -22.6 ps at SS on 2 endpoints, hold -35.8 ps at FF on 78 (missed) | make_signoff_05, make check-flat-timing |
 | Static IR drop per rail | at most 3% | partition 0.36% VDD and 0.33% VSS, top 1.82% and 1.35%, 2.18% and 1.68% summed | top_route_07 sign-off of both levels (top: first pass), make check-targets-top |
 | Coverage, lines and branches | at least 90% | partition 99.45% and 99.29% (bench of commit cd81a43), top 99.65% and 99.51% (bench of commit 5b7c369) | top_route_07 sign-off of both levels |
 | Mutants | signoff's bars | partition 30 of 30 (control 19 of 20); top 29 of 30 (control 18 of 20), and control 19 of 20 with the bench of commit a561729; survivors explained in `doc/mutants.rst` | top_route_07 sign-off of both levels; top's mutants check of `signoff run --only` on commit fd03cb6 |
@@ -145,8 +149,11 @@ clean checkout on a 15-core machine, the partition's stages took 1 hour
 53 minutes to its views (its detailed route 55 minutes, its ECO 41), its
 whole sign-off 19 minutes, and the top's stages from synthesis to its
 routed database 77 minutes, the detailed route 58 of them at 8
-threads. That run did not reach the end of `make signoff` in one piece;
-its record says which steps ran.
+threads. Run make_signoff_05, one invocation from a clean checkout with
+other runs sharing the machine, took the partition to its views in 2
+hours 4 minutes and the top from synthesis to GDS in 3 hours 8 minutes,
+its ECO 94 of them; its record says which checks had ended when it was
+written.
 
 Memory binds on a 48 GB machine: the top's detailed route held about
 20 GB on 14 threads (it now runs on 8) and the partition's ECO about
